@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+min = 15800                        # the outline at about 53% starting utilization (1:2.5 core):
+max = 17600                        # 16,311 um2 as built with 3 fetch taps, room for 4

@@ -66,3 +66,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_view_pixels_per_cycle"
 min = 3.96                         # eight view pixels per two cycles, from first to last output beat
+
+[[goal]]
+figure = "die_area_um2"
+min = 77000                        # four partition outlines, the spine and channels of at most 12 um:
+max = 85000                        # 79,009 um2 as built with 3 fetch taps, room for 4
