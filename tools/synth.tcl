@@ -45,26 +45,31 @@ set_design_rules -same_polarity
 set_clock_gating -cells $clock_gate -min_bits 4
 
 # SOURCES
-# The clock gate wrapper is written with a latch, which maps to a latch and an AND gate.
-# It is read here as the kit's integrated gate, whose function is the same.
+# The wrappers of kit cells are written with behavioural models for simulation. They are
+# read here as the kit's cells, whose functions are the same: the clock gate's latch and
+# AND gate as the integrated gate, the test gate as one AND2.
+set cell_views [dict create \
+    rpe_clock_gate.sv [list "module rpe_clock_gate (input clk, input enable, input test_enable, output gated_clk);" \
+        "  $clock_gate u_icg (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));" \
+        "endmodule"] \
+    rpe_test_gate.sv [list "module rpe_test_gate (input test_mode, input d, output q);" \
+        "  AND2x2_ASAP7_75t_R u_cell (.A(test_mode), .B(d), .Y(q));" \
+        "endmodule"]]
 set rtl {}
-set wrappers {}
+set views {}
 foreach file $::env(SYNTH_RTL) {
-    if {[file tail $file] eq "rpe_clock_gate.sv"} {
-        lappend wrappers $file
+    set name [file tail $file]
+    if {[dict exists $cell_views $name]} {
+        set view $out/[file rootname $name]_cell.v
+        set channel [open $view w]
+        puts $channel [join [dict get $cell_views $name] "\n"]
+        close $channel
+        lappend views $view
     } else {
         lappend rtl $file
     }
 }
-set gate_view $out/rpe_clock_gate_cell.v
-set channel [open $gate_view w]
-puts $channel "module rpe_clock_gate (input clk, input enable, input test_enable, output gated_clk);"
-puts $channel "  $clock_gate u_icg (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));"
-puts $channel "endmodule"
-close $channel
-if {[llength $wrappers]} {
-    lappend rtl $gate_view
-}
+lappend rtl {*}$views
 # Hardened blocks named in SYNTH_BLACKBOXES stay instances. Without a timing view their
 # outputs count from 0.4 of the period and their inputs are due at 0.6.
 set boxes {}
@@ -72,6 +77,17 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
     lappend boxes -blackbox $module
 }
 read_rtl -top $top {*}$boxes {*}$rtl
+
+# KEPT CELLS AND UNGATED REGISTERS
+# SYNTH_KEEP names wrapper instances whose cells must reach layout as instantiated.
+# SYNTH_UNGATED names registers that keep their enable multiplexer instead of a clock gate.
+foreach instance [expr {[info exists ::env(SYNTH_KEEP)] ? $::env(SYNTH_KEEP) : {}}] {
+    set_dont_touch $instance
+}
+set ungated [expr {[info exists ::env(SYNTH_UNGATED)] ? $::env(SYNTH_UNGATED) : {}}]
+if {[llength $ungated]} {
+    set_clock_gating -cells $clock_gate -min_bits 4 -except $ungated
+}
 
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
