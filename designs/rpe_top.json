@@ -12,6 +12,7 @@
     "rtl/part_fetch.sv",
     "rtl/part_color.sv",
     "rtl/rpe_part.sv",
+    "rtl/rpe_test_gate.sv",
     "rtl/top_reset.sv",
     "rtl/top_idle.sv",
     "rtl/top_cdc.sv",
@@ -71,7 +72,8 @@
       "+test=depth",
       "+test=padded +verilator+seed+9",
       "+test=mixed +seed=10",
-      "+test=counters"
+      "+test=counters",
+      "+test=test_mode"
     ],
     "timescale": "1ns/100fs"
   },

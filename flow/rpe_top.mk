@@ -1,7 +1,7 @@
 # TOP
 TOP_BUILD ?= build/rpe_top
 TOP_RTL ?= rtl/rpe_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/rpe_clock_gate.sv rtl/rpe_sync.sv \
-	rtl/rpe_part.sv
+	rtl/rpe_test_gate.sv rtl/rpe_part.sv
 TOP_SDC := constraints/rpe_top.func.sdc
 TOP_SHIFT_SDC := constraints/rpe_top.shift.sdc
 TOP_CONFIG := flow/rpe_top/config.mk
@@ -42,10 +42,18 @@ $(TOP_BUILD):
 # The partitions stay black boxes in synthesis, read from their RTL for their ports only.
 # Their pins are then timed at 0.4 of the period for outputs and 0.6 for inputs, which
 # are the partition's own budgets, so the top does not wait for the partition's views.
+# The reset bypass keeps its AND cell. The output registers keep their enable multiplexers,
+# because out_ready reaches their enable late in the cycle and a gate's enable is due
+# before the gate's clock, which is earlier than the registers'.
+TOP_SYNTH_KEEP := u_reset.u_bypass
+TOP_SYNTH_UNGATED := u_output.out_data u_output.skid_data_q
+
 $(eval $(call content_hash,$(TOP_BUILD)/synth.hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,\
-	$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_CLOCK_GATE)))
+	$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_CLOCK_GATE) $(TOP_SYNTH_KEEP) $(TOP_SYNTH_UNGATED)))
 
 $(TOP_BUILD)/synth.v: export SYNTH_BLACKBOXES := rpe_part
+$(TOP_BUILD)/synth.v: export SYNTH_KEEP := $(TOP_SYNTH_KEEP)
+$(TOP_BUILD)/synth.v: export SYNTH_UNGATED := $(TOP_SYNTH_UNGATED)
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	$(call stage_start,$(TOP_BUILD)/synth)
 	$(call synthesize,rpe_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD),)

@@ -17,10 +17,19 @@ module top_reset (
     .q   (synced_rst_n)
   );
 
-  // The tester drives the reset pin directly in test mode. The root gates
-  // take the synchronizer output alone, so that the raw pin never reaches a
-  // clock gate's enable; in test mode the gates are open anyway.
-  assign reset_n      = test_mode ? rst_n : synced_rst_n;
+  // The tester drives the reset pin directly in test mode. The pin passes
+  // only through a kept AND cell with test_mode, so in functional mode no
+  // mapped path carries it past the synchronizer. The root gates take the
+  // synchronizer output alone; in test mode the gates are open anyway.
+  logic bypass_n;
+
+  rpe_test_gate u_bypass (
+    .test_mode (test_mode),
+    .d         (rst_n),
+    .q         (bypass_n)
+  );
+
+  assign reset_n      = bypass_n || (synced_rst_n && !test_mode);
   assign gate_reset_n = synced_rst_n;
 
   // DISTRIBUTION

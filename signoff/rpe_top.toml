@@ -75,18 +75,6 @@ gds = "build/rpe_part/final/rpe_part.gds"
 lib = { slow = "build/rpe_part/views/rpe_part_SS.lib", typical = "build/rpe_part/views/rpe_part_TT.lib", fast = "build/rpe_part/views/rpe_part_FF.lib" }
 
 # CROSSINGS
-# The test-mode bypass of the reset synchronizer feeds the two reset copies. With
-# test_mode held at 0 the bypass is cut, but synthesis built the mux as one OA222 with a
-# redundant consensus term in which rst_n still appears, so the structural search reaches
-# the copies. The rtl check proves their next state equal to the synchronizer output in
-# functional mode.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_reset.core_rst_n", "u_reset.part_rst_n"]
-modes = ["func"]
-reason = "test-mode bypass mux, cut by test_mode = 0; a redundant consensus term of the mapped mux keeps rst_n in its logic, and the rtl check proves the copies' next state equal to the synchronizer output"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -122,12 +110,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
-
-# CLOCK BRANCHES
-[[timing.offset]]
-name = ["u_output.*"]
-reason = "the output registers are clocked from their own copy of the spine gate, a branch of their own for the interleaver's budget measured from the clk pin"
-
-[[timing.offset]]
-name = ["u_input.entry_data*", "u_input.entry_count*", "u_input.write_pointer*", "u_input.ready_q*"]
-reason = "the source registers are on their own early branch from the clock entry buffer, so that src_* keeps its budget measured from the clk pin"
