@@ -1,5 +1,6 @@
 # $report gets the clock insertion of each group of sinks at both corners: the branch is
-# found by walking up from each sink to a root gate or a branch buffer of the trunk.
+# found by walking up from each sink to a root gate or the center buffer. The registers
+# of the source and interleaver ports are shown apart.
 proc clock_branch {term} {
     set net [$term getNet]
     while {$net ne "NULL"} {
@@ -19,8 +20,8 @@ proc clock_branch {term} {
         if {[string match $::env(ROOT_GATE_CELLS) $name]} {
             return [lindex [split $name .] 0]
         }
-        if {[regexp {^clk_(north|center)} $name -> branch]} {
-            return $branch
+        if {$name eq "clk_center"} {
+            return center
         }
         set input [$driver findITerm A]
         if {$input eq "NULL"} {
@@ -40,9 +41,20 @@ proc sink_arrival {pin scene} {
     return ""
 }
 
+proc port_registers {ports} {
+    set names {}
+    foreach cell [concat [get_fanout -from [get_ports $ports] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports $ports] -startpoints_only -only_cells]] {
+        dict set names [get_full_name $cell] 1
+    }
+    return $names
+}
+
 proc clock_report {file} {
     set block [ord::get_db_block]
     set groups [dict create]
+    set source [port_registers "$::env(SOURCE_INPUTS) $::env(SOURCE_OUTPUTS)"]
+    set output [port_registers "$::env(OUTPUT_INPUTS) $::env(OUTPUT_OUTPUTS)"]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$inst getName]
@@ -56,10 +68,13 @@ proc clock_report {file} {
         set group [clock_branch [$inst findITerm $pin]]
         switch -glob $group {
             center { set group ungated }
-            north { set group source }
-            u_gate_output { set group output }
             u_gate_part* { set group "partition pin" }
             u_gate_spine { set group spine }
+        }
+        if {[dict exists $source $name]} {
+            set group source
+        } elseif {[dict exists $output $name]} {
+            set group output
         }
         dict lappend groups $group $name/$pin
     }

@@ -31,6 +31,7 @@ export MIDDLE_CHANNEL = 12
 export OUTLINE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export KEPT_CELLS = u_reset.u_bypass.u_cell
 export MACRO_ORIENT = $(PARTITION_PLACES)
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
@@ -67,6 +68,7 @@ export CLOCK_GATE_TEST_PORT = scan_en
 export SCAN_CHAIN_CLOCKS = clk 3 hclk 1
 export SCAN_FIRST_CHAIN = 16
 export SCAN_BAND = 10.8
+export SCAN_ORDER = clock
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -77,18 +79,15 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
 
 # CLOCK TREE
-# The trunk, both boundary branches and a copy of the spine gate for the output registers
-# are made in the hook ahead of the tree. Timing is repaired in the hook after it, once
-# the port delays have been read again against the built tree.
+# The trunk and the center buffer are made in the hook ahead of the tree, and every
+# register of the top hangs on the balanced tree below them, since the port budgets count
+# from the mean arrival. Timing is repaired in the hook after the tree, once the port
+# delays have been read again against it. The port registers are reported apart.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -apply_ndr none
 export CLOCK_ENTRY_CELL = BUFx16f_ASAP7_75t_L
-export CLOCK_BRANCH_CELL = BUFx8_ASAP7_75t_L
-export SPINE_GATE_CELL = u_gate_spine.u_icg
-export SOUTH_GATE_NAME = u_gate_output.u_icg
-export SYNCHRONIZER_CELLS = *u_sync*
 export SOURCE_INPUTS = src_valid src_data[*]
 export SOURCE_OUTPUTS = src_ready
 export OUTPUT_INPUTS = out_ready

@@ -54,6 +54,60 @@ foreach inst [$block getInsts] {
     dict lappend by_clock $clock [list $row $key [$inst getName] $inst]
 }
 
+# CLOCK ORDER
+# With SCAN_ORDER = clock, each chain runs from the latest clock to the earliest, so that
+# a link between leaves of different arrival launches late and captures early and needs
+# no hold delay. Flops behind two gates come first, then behind one, then ungated. Within
+# a rank the flops of one leaf net stay together, and the leaves follow the walk by their
+# first flop.
+proc gate_depth {net} {
+    set depth 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            incr depth
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $depth
+}
+
+proc clock_order {flops} {
+    set index 0
+    set keyed {}
+    set first {}
+    foreach flop $flops {
+        set inst [lindex $flop 3]
+        set leaf [[$inst findITerm CLK] getNet]
+        set flop_rank [expr {2 - min(2, [gate_depth $leaf])}]
+        set group "$flop_rank [$leaf getName]"
+        if {![dict exists $first $group]} {
+            dict set first $group $index
+        }
+        lappend keyed [list $flop_rank [dict get $first $group] $index $flop]
+        incr index
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set ordered {}
+    foreach item $keyed {
+        lappend ordered [lindex $item 3]
+    }
+    return $ordered
+}
+
 proc output_net {block inst} {
     set pin [$inst findITerm QN]
     set net [$pin getNet]
@@ -75,6 +129,9 @@ dict for {clock chains} $groups {
   set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
   set flops [lsort -integer -index 1 [lsort -dictionary -index 2 $flops]]
   set flops [lsort -integer -index 0 $flops]
+  if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock"} {
+      set flops [clock_order $flops]
+  }
   set count [llength $flops]
   if {$count < $chains} {
       error "Only $count scan flops on '$clock' for $chains chains"
