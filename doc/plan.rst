@@ -239,8 +239,21 @@ the drained tile, with every tap index clamped to 0 to 255.
        ``W1 = 64 - W0 - W2 - W3``
 
 ``round`` rounds half away from zero. Each channel is
-``clamp((sum of weight * pixel + 32) >> 6, 0, 1023)``. TAPS is a parameter
-of the partition, 2 to 4, and the engine is built with TAPS = 2.
+``clamp((sum of weight * pixel + 32) >> 6, 0, 1023)``.
+
+TAPS is a parameter of the partition and may range from 2 to 4, and
+the engine is built with TAPS = 3, the largest value that holds full
+throughput. A fetch cycle of a view reads one word from each bank of the
+drained pair, and the next cycle belongs to the other view, so a window
+must lie in two consecutive words. A 2-tap or 3-tap window always does. A
+4-tap window with ``i`` even covers columns ``i-1`` to ``i+2`` in three
+words, the first and last in the same bank. A register of the previous
+window's words helps only where consecutive windows overlap, and at a
+depth step the window moves by up to 63 columns. With depth that changes
+at every pixel, 359 of the 1,024 positions of a tile need a third read
+that the cycle does not have (model test ``FetchWindowTest``). Holding
+those reads would stall the pipeline, which has no stall, so the RTL
+accepts TAPS = 2 and 3 and stops at TAPS = 4 with an assertion.
 
 Rendering is tile-local. Scatter targets outside the tile are dropped and
 fetch positions are clamped to the tile, because each bank holds exactly

@@ -152,5 +152,60 @@ class EngineTest(unittest.TestCase):
         self.assertEqual((engine.beats[2 * m.TILE_PIXELS] >> 125) & 1, 1)
 
 
+class FetchWindowTest(unittest.TestCase):
+    """Colour words that each drained position needs, against the two reads that one
+    fetch cycle of a view gives (one per bank, words alternating between the banks)."""
+
+    def window_words(self, taps, column, value):
+        position = max(0, min(m.SOURCE_LIMIT, 16 * column - value))
+        index = position >> 4
+        offsets = [offset for offset, weight in m.WEIGHT_TABLES[taps][position & 15]]
+        return {max(0, min(m.COLUMNS - 1, index + offset)) >> 1 for offset in offsets}
+
+    def short_steps(self, taps, depths):
+        """Count the positions whose words two reads cannot bring in, even with the
+        previous position's words held in a register."""
+        tile = m.Tile(m.Config(), frame_first=True)
+        tile.depths = depths
+        zero_plane = tile.config.zero_plane
+        warped = m.scatter(tile, 256, zero_plane)
+        short = 0
+        for row in range(m.ROWS):
+            held = set()
+            last_value = 0
+            for column in range(m.COLUMNS):
+                depth, filled, hole = m.median_filter(warped, row, column)
+                value = last_value if hole else m.disparity(depth, zero_plane, 256)
+                last_value = value
+                words = self.window_words(taps, column, value)
+                missing = words - held
+                banks = [word & 1 for word in missing]
+                if len(missing) > 2 or len(banks) != len(set(banks)):
+                    short += 1
+                held = words
+        return short
+
+    def test_two_and_three_taps_fit_one_read_per_bank(self):
+        for taps in (2, 3):
+            for column in range(m.COLUMNS):
+                for value in range(-m.DISPARITY_LIMIT, m.DISPARITY_LIMIT + 1, 7):
+                    words = self.window_words(taps, column, value)
+                    self.assertLessEqual(len(words), 2)
+                    self.assertEqual(len({word & 1 for word in words}), len(words))
+
+    def test_four_taps_fall_short_on_depth_steps(self):
+        # Depth that changes at every pixel moves the window by up to 63 columns a step,
+        # so no register of the previous window covers the three words of the next one.
+        depths = []
+        state = 1
+        for position in range(m.TILE_PIXELS):
+            state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+            depths.append(0x800 + ((state >> 16) % 2017) - 1008)
+        self.assertEqual(self.short_steps(3, depths), 0)
+        self.assertGreater(self.short_steps(4, depths), m.TILE_PIXELS // 8)
+        flat = [0x800 + 160] * m.TILE_PIXELS
+        self.assertEqual(self.short_steps(4, flat), 0)
+
+
 if __name__ == "__main__":
     unittest.main()
