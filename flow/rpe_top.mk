@@ -116,8 +116,10 @@ doc/images/rpe_top_placed.png: $(TOP_BUILD)/place.png
 TOP_CTS_HOOKS := $(addprefix flow/rpe_top/,clock_tree.tcl cts_repair.tcl clock_report.tcl) \
 	flow/scripts/stage_report.tcl
 TOP_GROUTE_HOOKS := $(addprefix flow/rpe_top/,global_route_report.tcl \
-	clock_report.tcl spine_tracks.py) flow/scripts/stage_report.tcl
-TOP_ROUTE_HOOKS := $(addprefix flow/rpe_top/,route_report.tcl clock_report.tcl) flow/scripts/stage_report.tcl
+	clock_report.tcl spine_tracks.py) $(addprefix flow/scripts/,global_route_report.tcl markers.tcl \
+	stage_report.tcl)
+TOP_ROUTE_HOOKS := $(addprefix flow/rpe_top/,route_report.tcl clock_report.tcl) \
+	$(addprefix flow/scripts/,route_report.tcl markers.tcl stage_report.tcl)
 TOP_FINAL_HOOKS := $(addprefix flow/rpe_top/,final_report.tcl clock_report.tcl supply_rc.tcl \
 	via_names.py) flow/scripts/stage_report.tcl flow/scripts/gds_pins.py
 TOP_FINAL = $(TOP_BUILD)/final
@@ -125,10 +127,11 @@ TOP_PART_GDS ?= build/rpe_part/final/rpe_part.gds
 TOP_PART_DEF ?= build/rpe_part/final/rpe_part.def
 top_summary = python3 flow/rpe_top/summary.py $(TOP_BUILD) > $(TOP_BUILD)/summary.txt
 
-.PHONY: top-cts top-global-route top-route top-final top-all
+.PHONY: top-cts top-global-route top-route top-eco top-final top-all
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL)/rpe_top.gds doc/images/rpe_top_routed.png
 top-all: top-place top-final
 
@@ -185,15 +188,34 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash | $(TOP_BUILD)/global_route.odb
 	$(call stage_summary,$(TOP_REPORTS)/route_report.txt,$(TOP_BUILD)/route)
 	$(top_summary)
 
+# The ECO stage repairs what the routed database still misses with extracted parasitics.
+# It leaves a database whose slacks meet its margins unchanged.
+TOP_ECO_SCRIPT := flow/rpe_top/eco.tcl
+TOP_ECO_HOOKS := $(TOP_ECO_SCRIPT) flow/scripts/markers.tcl
+
+$(eval $(call content_hash,$(TOP_BUILD)/eco.hash,$(TOP_BUILD)/route.hash $(TOP_CONFIG) \
+	$(TOP_ECO_HOOKS) $(TOP_SDC),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash | $(TOP_BUILD)/route.odb
+	$(call stage_start,$(TOP_BUILD)/eco)
+	rm -f $@.new
+	$(call top_flow,run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SOURCE=$(abspath $(TOP_BUILD)/route.odb) ECO_RESULT=$(abspath $@.new)) \
+		> $(TOP_BUILD)/eco.log 2>&1 || { tail -n 30 $(TOP_BUILD)/eco.log; exit 1; }
+	cp $(TOP_REPORTS)/eco_report.txt $(TOP_BUILD)/
+	mv $@.new $@
+	$(call stage_end,$(TOP_BUILD)/eco)
+	cat $(TOP_BUILD)/eco_report.txt
+
 # The final stage merges the partitions' own GDS into the top's and writes the paths that
 # the sign-off configuration reads.
-$(eval $(call content_hash,$(TOP_BUILD)/final.hash,$(TOP_BUILD)/route.hash $(TOP_CONFIG) \
+$(eval $(call content_hash,$(TOP_BUILD)/final.hash,$(TOP_BUILD)/eco.hash $(TOP_CONFIG) \
 	$(TOP_FINAL_HOOKS) $(TOP_PART_GDS) $(TOP_PART_DEF),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))
 
-$(TOP_FINAL)/rpe_top.gds: $(TOP_BUILD)/final.hash | $(TOP_BUILD)/route.odb
+$(TOP_FINAL)/rpe_top.gds: $(TOP_BUILD)/final.hash | $(TOP_BUILD)/eco.odb
 	$(call stage_start,$(TOP_BUILD)/final)
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_BUILD)/route.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call top_flow,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 		ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)))

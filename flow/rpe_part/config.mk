@@ -86,11 +86,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
-export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
 
 # DETAILED ROUTE
 # ASAP7 has no antenna rules, so antenna repair finds nothing to do here.
-export POST_DETAIL_ROUTE_TCL = $(PART_FLOW)/route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 export POST_FILLCELL_TCL = $(PART_FLOW)/fill_report.tcl
 
 # FINAL

@@ -31,7 +31,6 @@ export MIDDLE_CHANNEL = 12
 export OUTLINE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
-export KEPT_CELLS = u_reset.u_bypass.u_cell
 export MACRO_ORIENT = $(PARTITION_PLACES)
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
@@ -76,6 +75,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_checks.tcl
+export KEPT_CELLS = u_reset.u_bypass.u_cell
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
 
 # CLOCK TREE
@@ -101,6 +101,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 # DETAILED ROUTE
 # ASAP7 has no antenna rules, so antenna repair finds nothing to do here.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_report.tcl
+
+# ECO
+# The routed database is repaired where an extracted slack is under these margins (ps).
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 # FINAL
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

@@ -1,5 +1,12 @@
 # Buffers added at the ports get their supplies here.
 global_connect
+
+# KEPT CELLS
+# The reset bypass AND keeps its cell and size from here on, so that rst_n never enters
+# other logic. Set after port buffering, which leaves a port alone that meets a kept cell.
+foreach name $::env(KEPT_CELLS) {
+    set_dont_touch [get_cells $name]
+}
 source $::env(FLOW_SCRIPTS)/check_macros.tcl
 set ::env(POWER_GRID_CHECK_ARGS) -floorplanning
 source $::env(FLOW_SCRIPTS)/check_supplies.tcl

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
+source $::env(FLOW_SCRIPTS)/markers.tcl
 stage_report global_route
 
 # OVERFLOW
@@ -7,13 +8,7 @@ stage_report global_route
 set overflow 0
 set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 if {[file exists $congestion]} {
-    set stream [open $congestion]
-    foreach line [split [read $stream] \n] {
-        if {[string match "violation type*" $line]} {
-            incr overflow
-        }
-    }
-    close $stream
+    set overflow [count_markers $congestion]
 }
 set report [open $::env(REPORTS_DIR)/global_route_report.txt a]
 puts $report "overflow cells       $overflow"
