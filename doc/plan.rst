@@ -767,14 +767,6 @@ are ``rpe_clock_gate`` cells, and ``top_idle`` drives their enables.
      - the trunk at the centre
      - the units listed in *Idle and clock gating*
      - balanced with the partitions
-   * - north boundary
-     - the entry buffer
-     - registers on ``src_*`` paths
-     - 150 to 250 ps
-   * - south boundary
-     - the entry buffer
-     - registers on ``out_*`` paths
-     - 150 to 250 ps
    * - ``hclk``
      - the west pin
      - the slave and the fabric side of ``top_cdc``
@@ -790,56 +782,24 @@ SS (estimate): entry buffer and trunk 90 ps, root gate 40 ps, branch to
 the partition pin 60 ps and the partition's own tree.
 
 Port budgets are counted from the mean clock arrival at each port group's
-registers, as sign-off counts them. Integration, however, sees the
-budgets from the ``clk`` pin, and the balanced insertion of about 400 ps
-would not fit.
+registers, as sign-off counts them. The parent's tree balances its own
+registers on the source and interleaver side against the insertion that
+the top reports from its ``clk`` pin, in the same way as the top balances
+its spine against the partitions' views. Every register of the top
+therefore hangs on the balanced tree, and the integration notes give the
+insertion to the ``src_*`` and ``out_*`` registers at each corner.
 
-* Output: 841.7 - 420 - 25 = 396.7 ps for insertion, clock-to-output and
-  the output path. An SDFHx4 register driving the 5 fF pin load directly
-  takes about 90 ps at SS, so with 5% OCV on both paths the insertion must
-  stay under about 288 ps.
-* Source: 841.7 - 340 - 25 = 476.7 ps, which leaves about 364 ps for the
-  insertion to the ``src_ready`` register.
+An early branch for either port group would take time from every path
+between it and the balanced logic. In a trial layout with an early branch
+for the source registers, they were clocked up to 157 ps at FF ahead of the
+broadcast register that they feed, and about 1,000 of its 1,900 hold
+buffers sat on those paths (run r08).
 
-We therefore clock both boundary groups from their own branches, built
-from the entry buffer and kept out of the tree's balancing. Each group is
-balanced within itself to the skew that sign-off allows at port
-registers, and each is listed as registers clocked apart for pin timing.
-The limit of 250 ps leaves about 40 ps under the output bound. The south
-branch needs about 200 ps to cover 425 um (entry buffer, two repeated
-stages of 210 um on M7 and one local level, estimate). The north branch is
-about 60 ps long by nature and is padded to the same window, because a
-smaller skew to the balanced logic means less hold repair on the source
-inputs. Both insertions are checked in the report of the built tree.
-
-The skew S between a boundary group and the balanced logic is at most
-about 250 ps at SS, and FF delays are about 0.56 of SS in the platform's
-buffer tables. The crossings are budgeted for it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - check
-     - budget
-   * - FIFO to ``out_data`` and ``out_valid`` registers
-     - setup, launch late and capture early
-     - 841.7 - 25 - 250 - 25 (setup) - 30 (OCV) = about 510 ps for
-       clock-to-Q, the 24-entry read mux and the wire
-   * - ``out_ready`` register to the pop and credit logic
-     - hold, launch early and capture late
-     - about 0.56 × 250 + 8 = 150 ps of hold delay at FF on its few nets
-   * - ``src_data`` and ``src_valid`` registers to the skid buffer
-     - hold
-     - about 150 ps of hold delay at FF on 49 nets, about 450 cells
-       (estimate) of the top's repair allowance
-   * - skid buffer state to the ``src_ready`` register
-     - setup
-     - about 510 ps, as for the FIFO
-
-The out_* registers get no inferred clock gates, because a gate level
-would lengthen the south branch. Their 131 clock pins add well under 1% to
-the clock load at idle.
+The ``out_*`` registers get no inferred clock gates. ``out_ready`` reaches
+their enables late in the cycle, and a gate's enable is due before the
+gate's own clock, which is earlier than the registers' clock. Their 258
+clock pins add under 1% to the clock load, and at idle the spine gate
+stops them with the rest.
 
 Power
 -----
@@ -936,9 +896,13 @@ out of the chains.
 
 The longest chain sets the shift time, about 1,450 cycles or 14.5 us a
 load at 100 MHz (estimate). Chains are stitched by location after a first
-global placement. In the top, the boundary registers are stitched at the
-ends of their chains, after the balanced registers, so the shift path only
-runs from a late clock to an early one and needs no hold repair.
+global placement. In the top, each chain runs from the latest clock to the
+earliest: flops behind an inferred gate first, then those behind a root
+gate only, then the ungated ones. Within each of these the flops of one
+leaf net are stitched together, and the leaves follow each other by
+location. A link between leaves therefore launches late and captures early
+and needs little hold repair. Stitched by location alone, the top's chains
+took 2,471 hold buffers on scan links in the first full pass (run r08).
 
 ``scan_en`` is buffered as a tree in each partition and in the top, at a
 fanout of about 20 per buffer (three levels for 4,400 loads). It is held
@@ -947,5 +911,8 @@ slew, capacitance and fanout limits. Inferred clock gates take
 ``scan_en`` as their test enable.
 
 ``test_mode`` bypasses the reset synchronizers, so reset reaches every
-flop straight from its pin in test mode, and forces the root gates open. Its
+flop straight from its pin in test mode, and forces the root gates open.
+The bypass is an instantiated AND cell of ``rst_n`` and ``test_mode``,
+kept through synthesis and layout, so that with ``test_mode`` at 0 no
+mapped path carries ``rst_n`` past the synchronizer. Its
 fanout is a few dozen, and it needs no tree.
