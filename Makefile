@@ -2,7 +2,7 @@ include flow/common.mk
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all
+.PHONY: all handoff
 all: part-final part-views
 
 # SYNTHESIS SETTINGS
@@ -223,6 +223,7 @@ $(PART_VIEWS)/rpe_part_%.lib: $(PART_VIEWS)/rpe_part.sdc
 $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 
 -include flow/rpe_top.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants at both levels, the partition through global placement
@@ -265,7 +266,7 @@ ci-spine: top-synth part-synth
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level, the partition first,
 # then the project's own checks on the routed design. It runs outside CI.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 8
 
 .PHONY: signoff signoff-part signoff-top signoff-checks
 signoff: signoff-part signoff-top signoff-checks
@@ -276,12 +277,15 @@ signoff-part: all
 signoff-top: top-all signoff-part
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
-signoff-checks: top-all all
+# Flat timing reads the parasitics that sign-off extracted at each level.
+signoff-checks: signoff-top
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
 	python3 checks/floorplan_check.py top $(TOP_BUILD)/final/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
 	python3 checks/spine_latency.py --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	python3 checks/scan_shift $(PART_BUILD)/final/rpe_part.v
 	python3 checks/scan_shift $(TOP_BUILD)/final/rpe_top.v $(PART_BUILD)/final/rpe_part.v
 	checks/reset_xsim
-	checks/flat_timing --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	checks/flat_timing --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
+		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
 	checks/idle_power --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v

@@ -21,4 +21,7 @@ for index in list(layout.layer_indexes()):
     top.shapes(drawn).insert(missing)
     print(f"layer {info.layer}: {pins.count()} pins, {missing.count()} pieces drawn")
 
-layout.write(target)
+# Without time stamps a rebuild at the same thread count gives the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
