@@ -142,7 +142,8 @@ fail from the plan's numbers.
      - The core side of ``top_cdc`` is on the ungated branch, and a pending
        request opens the gates as a pixel does.
      - A snapshot and a configuration write during an idle stretch of
-       20,000 cycles, both completing, and the idle power run.
+       20,000 cycles, both completing, the root gates seen to open before
+       each completes, and the idle power run.
      - ``workload``, ``config``
    * - 12
      - The skid buffer sits behind the spine gate. When the gate stops,
@@ -152,7 +153,8 @@ fail from the plan's numbers.
      - ``top_input``, with the source registers and ``src_ready``, is on
        the ungated branch.
      - Idle, then a pixel offered in the first cycle, compared with the
-       model.
+       model, with the root gates' first edge and the first command after
+       it checked.
      - ``config``
    * - 13
      - The top carries about 4,700 scan flops, the longest nets and five
@@ -173,7 +175,8 @@ fail from the plan's numbers.
        until it has reached every region and the bank clear has ended
        (section *Idle and clock gating*).
      - A core reset during an idle stretch, then frames compared with the
-       model, and the four-state reset simulation.
+       model, the root gates checked open through the reset and the clear,
+       and the four-state reset simulation.
      - ``core_reset``
    * - 15
      - A core reset alone clears the core copy of the configuration. With
@@ -226,5 +229,6 @@ fail from the plan's numbers.
      - ``frames``, ``padded``
 
 The bench runs are described in *Gouda-RPE verification*, section
-*Runs*. Rows without a bench run are covered by a flow run or a timing
-check, as the row says.
+*Runs*, and the root gates are checked by the gate checker of section
+*Root clock gates*, outside sign-off. Rows without a bench run are covered
+by a flow run or a timing check, as the row says.

@@ -452,15 +452,19 @@ Synthesis infers fine-grained clock gates everywhere else.
 The counts below are in rising edges of ``clk`` at the pin, and every
 root gate behaves alike.
 
-* Closing. Edge 0 samples the last fill, drain or configuration command
-  that the scheduler broadcasts to the partitions. The partition
-  pipelines need 32 more cycles after it, so the gates pass edges 1 to 33
-  and stop from edge 34, provided every other condition above has been
-  false since edge 0. In general the last edge to pass is the first one
-  that samples every condition false with the 32 cycles elapsed.
+* Closing. Edge 0 is the one at which the partitions' broadcast inputs
+  sample the last fill, drain or configuration command. The quiet time is
+  the partition's return latency (23 cycles) and 8 more for the spine and
+  the gather, counted from the scheduler's launch register one station
+  ahead, so the gates pass edges 1 to 31 and stop from edge 32, provided
+  every other condition above has been false since edge 0. In general the
+  last edge to pass is the first one that samples every condition false
+  with the quiet time elapsed.
 * Opening. When edge ``n`` is the first to sample a condition that opens
-  the gates (a pixel held at the input, a pending transfer or snapshot),
-  edge ``n + 1`` is the first to pass. The next command is broadcast no
+  the gates (a source word that a handshake has taken into the input
+  stage, so ``n`` is the edge after the handshake, or a pending transfer
+  or snapshot), edge ``n + 1`` is the first to pass. The next command is
+  broadcast no
   earlier than in the cycle after edge ``n + 2``, so every gated register
   sees two edges before it.
 * Test mode. With ``test_mode`` or ``scan_en`` at 1, every root gate passes

@@ -33,6 +33,7 @@ SEGMENT = 0x17
 STALL_SOURCE = 0x18
 REPEAT_SOURCE = 0x19
 REPEAT_BEATS = 0x1A
+TEST_PINS = 0x1B
 
 # BENCH ARRAY SIZES
 SOURCE_DEPTH = 32768
@@ -171,6 +172,9 @@ class Case:
 
     def idle_window(self, cycles):
         self._op(IDLE_WINDOW, 0, cycles)
+
+    def test_pins(self, test_mode=False, scan_en=False):
+        self._op(TEST_PINS, 0, int(test_mode) | int(scan_en) << 1)
 
     # REGISTERS
 
@@ -678,6 +682,35 @@ def run_counters(case):
         raise ScheduleError(f"{case.name}: a counter stays below 2^16")
 
 
+def run_test_pins(case, test_mode, scan_en):
+    # a tile before and after a stretch with the design idle and the pins
+    # high, and a core reset inside the stretch
+    case.program(ODD)
+    case.send(frame_words([layered_tile(case.rng)], case.rng))
+    case.wait_source()
+    case.wait_output()
+    case.idle(200)
+    case.test_pins(test_mode, scan_en)
+    case.idle(300)
+    case.core_reset_assert()
+    case.idle(8)
+    case.core_reset_release()
+    case.idle(400)
+    case.test_pins()
+    case.idle(200)
+    case.send(frame_words([layered_tile(case.rng)], case.rng))
+    case.wait_source()
+    case.snapshot()
+
+
+def run_test_mode(case):
+    run_test_pins(case, test_mode=True, scan_en=False)
+
+
+def run_scan_enable(case):
+    run_test_pins(case, test_mode=False, scan_en=True)
+
+
 def random_config(rng):
     return m.Config([rng.randint(-400, 400) for _ in range(m.VIEWS)], rng.randint(0x500, 0xB00))
 
@@ -725,6 +758,8 @@ RUNS = {
     "padded": (run_padded, 9),
     "mixed": (run_mixed, 10),
     "counters": (run_counters, 11),
+    "test_mode": (run_test_mode, 12),
+    "scan_enable": (run_scan_enable, 13),
 }
 
 

@@ -48,6 +48,7 @@ module rpe_tb;
   localparam logic [7:0] OP_STALL_SOURCE       = 8'h18;
   localparam logic [7:0] OP_REPEAT_SOURCE      = 8'h19;
   localparam logic [7:0] OP_REPEAT_BEATS       = 8'h1A;
+  localparam logic [7:0] OP_TEST_PINS          = 8'h1B;
 
   // REGISTERS
   localparam logic [11:0] STATUS_ADDRESS   = 12'h004;
@@ -666,6 +667,13 @@ module rpe_tb;
         OP_IDLE_WINDOW: begin
           ahb_aligned = 1'b0;
           idle_window(value);
+        end
+
+        OP_TEST_PINS: begin
+          ahb_aligned = 1'b0;
+          @(posedge clk);
+          test_mode <= #HOLD_NS value[0];
+          scan_en   <= #HOLD_NS value[1];
         end
 
         OP_END: begin
