@@ -464,9 +464,8 @@ root gate behaves alike.
   the gates (a source word that a handshake has taken into the input
   stage, so ``n`` is the edge after the handshake, or a pending transfer
   or snapshot), edge ``n + 1`` is the first to pass. The next command is
-  broadcast no
-  earlier than in the cycle after edge ``n + 2``, so every gated register
-  sees two edges before it.
+  broadcast no earlier than in the cycle after edge ``n + 2``, so every
+  gated register sees two edges before it.
 * Test mode. With ``test_mode`` or ``scan_en`` at 1, every root gate passes
   every edge, idle or not.
 
