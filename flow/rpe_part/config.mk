@@ -61,6 +61,7 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_EXCLUDE = *meta_q*
 export SCAN_BAND = 10
+export SCAN_ORDER = clock
 export CLOCK_GATE_TEST_PORT = scan_en
 
 # PLACEMENT

@@ -65,7 +65,12 @@ def parse_netlist(path):
         cell, name, conns = match.groups()
         if cell in ("module", "input", "output", "inout", "wire", "assign", "endmodule"):
             continue
-        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", conns))
+        pins = {}
+        for pin, value in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", conns):
+            # A bus pin joined to a concatenation counts each of its nets under the pin.
+            nets = [net.strip() for net in value.strip("{} \n").split(",")]
+            for index, net in enumerate(nets):
+                pins[pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"] = net
         instances.append((cell, name, pins))
     return ports, instances
 
@@ -163,7 +168,7 @@ def main():
                 continue
             visited.add(net)
             seen += 1
-            if net in ports and ports[net] == "output":
+            if ports.get(net.split("[")[0]) == "output":
                 ends.append(("port", net))
             for load, pin in loads.get(net, []):
                 if is_endpoint(by_name[load][0]):
@@ -186,7 +191,7 @@ def main():
         end_cell = by_name[end][0] if end in by_name else "port"
         start_name = start[0] if start else "(port)"
         start_cell = by_name[start_name][0] if start_name in by_name else "port"
-        if start is None and ins[0] in ports:
+        if start is None and ins[0].split("[")[0] in ports:
             start_name = "(port)"
         if pin == "SI":
             label = "scan hop"
