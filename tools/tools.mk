@@ -25,3 +25,8 @@ PNR_EXE := $(shell command -v $(LAYPNR))
 SIM_THREADS ?= 2
 simulate = $(POPPY) sim --threads $(SIM_THREADS) --seed $(2) $(1)
 prove = $(EQCHECK) --config $(1)
+
+# $(call verilate,TOP,DIR,FILES) builds the two-state bench DIR/bench in Verilator's manner.
+VERILATE_THREADS ?= 4
+verilate = $(POPPY) verilate --binary --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique -j $(VERILATE_THREADS) --top-module $(1) --Mdir $(2) -o bench $(3)
