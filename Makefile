@@ -226,14 +226,15 @@ $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants at both levels, the partition through global placement
-# with its equivalence proof and floorplan check, and the early constraint check of each
-# level. The targets are independent, so make -j runs them side by side.
+# The bench, coverage and mutants at both levels, the root gate checker on the top's bench,
+# the partition through global placement with its equivalence proof and floorplan check,
+# and the early constraint check of each level. The targets are independent, so make -j
+# runs them side by side.
 CI_BUILD := build/ci
 CI_LEVEL_THREADS ?= 4
 
-.PHONY: ci ci-model ci-function-part ci-function-top ci-part ci-early-top ci-spine
-ci: ci-model ci-function-part ci-function-top ci-part ci-early-top ci-spine
+.PHONY: ci ci-model ci-function-part ci-function-top ci-gates ci-part ci-early-top ci-spine
+ci: ci-model ci-function-part ci-function-top ci-gates ci-part ci-early-top ci-spine
 	@echo "CI PASS"
 
 ci-model:
@@ -249,6 +250,41 @@ ci-function-part:
 ci-function-top:
 	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top
+
+# The root gate checker reaches inside the design, so sign-off's bench leaves it out. It
+# runs here on every run of the design's list and on scan_enable. GATE_RTL can name a
+# folder that stands in for rtl/.
+GATE_BUILD := $(CI_BUILD)/gates
+GATE_DESIGN := designs/rpe_top.json
+GATE_RTL ?= rtl
+GATE_SOURCES = $(patsubst rtl/%,$(GATE_RTL)/%,$(shell python3 -c 'import json; \
+	design = json.load(open("$(GATE_DESIGN)")); print(*design["files"], *design["bench"]["files"])')) \
+	tb/rpe_gate_check.sv
+GATE_RUNS = python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)")); \
+	period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0]; \
+	[print("+verilator+seed+1", run, "+period_ns=%s" % period) \
+	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]'
+
+ci-gates:
+	rm -rf $(GATE_BUILD)
+	mkdir -p $(GATE_BUILD)
+	$(call verilate,rpe_tb,$(GATE_BUILD)/obj,$(GATE_SOURCES)) > $(GATE_BUILD)/build.log 2>&1 \
+		|| { tail -n 20 $(GATE_BUILD)/build.log; exit 1; }
+	$(GATE_RUNS) > $(GATE_BUILD)/runs.txt
+	@status=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/.*+test=//; s/ .*//'); \
+		log=$(GATE_BUILD)/$$name.log; \
+		if $(GATE_BUILD)/obj/bench $$run < /dev/null > $$log 2>&1 \
+			&& grep -qx 'BENCH PASS' $$log && grep -q '^root gates: ' $$log; then \
+			echo "$$name: pass, $$(grep -o '[0-9]* closings.*' $$log)"; \
+		else \
+			echo "$$name: FAIL"; \
+			grep -m 4 'ERROR\|^root gates' $$log; \
+			status=1; \
+		fi; \
+	done < $(GATE_BUILD)/runs.txt; \
+	exit $$status
 
 ci-part: part-ci
 	$(MAKE) --no-print-directory part-equiv THREADS=$(CI_LEVEL_THREADS)

@@ -22,7 +22,7 @@ module rpe_gate_check (
 
   // LIMITS
   localparam int GATES        = 5;
-  localparam int QUIET_EDGES  = 33;      // edges passed after the last command
+  localparam int QUIET_EDGES  = 31;      // edges passed after the last command
   localparam int CLEAR_CYCLES = 256;     // warped-depth clear after a core reset
   localparam int RESET_EDGES  = 5;       // edges sampling rst_n low before checking starts
   localparam int REPORT_LIMIT = 3;       // violations listed for each rule
@@ -34,7 +34,7 @@ module rpe_gate_check (
 
   // RULES
   typedef enum int {
-    ALIKE, TEST_MODE, AFTER_COMMAND, HELD_PIXEL, BUSY, RESET, STOP, WAKE_COMMAND, REQUEST, RULES
+    ALIKE, TEST_MODE, AFTER_COMMAND, HELD_WORD, BUSY, RESET, STOP, WAKE_COMMAND, REQUEST, RULES
   } rule_t;
 
   function automatic string rule_name(input rule_t rule);
@@ -42,7 +42,7 @@ module rpe_gate_check (
       ALIKE:         return "gates alike";
       TEST_MODE:     return "test mode";
       AFTER_COMMAND: return "after the last command";
-      HELD_PIXEL:    return "held pixel";
+      HELD_WORD:     return "held source word";
       BUSY:          return "output busy";
       RESET:         return "core reset";
       STOP:          return "stop";
@@ -246,7 +246,7 @@ module rpe_gate_check (
       if (edge_number - last_command >= 1 && edge_number - last_command <= QUIET_EDGES)
         reason = AFTER_COMMAND;
       else if (take_two_before)
-        reason = HELD_PIXEL;
+        reason = HELD_WORD;
       else if (busy_before)
         reason = BUSY;
       else if (reset_before)
@@ -259,8 +259,8 @@ module rpe_gate_check (
             violation(AFTER_COMMAND, $sformatf("%s stopped edge %0d, edge %0d after the command sampled at edge %0d (edges 1 to %0d must pass)",
                                                gate_list(~passed), edge_number, edge_number - last_command,
                                                last_command, QUIET_EDGES));
-          HELD_PIXEL:
-            violation(HELD_PIXEL, $sformatf("%s stopped edge %0d, one edge after the edge that first sampled the pixel taken at edge %0d",
+          HELD_WORD:
+            violation(HELD_WORD, $sformatf("%s stopped edge %0d, one edge after the edge that first sampled the source word taken at edge %0d",
                                             gate_list(~passed), edge_number, edge_number - 2));
           BUSY:
             violation(BUSY, $sformatf("%s stopped edge %0d with output beats or drain results outstanding at the edge before",
@@ -282,7 +282,7 @@ module rpe_gate_check (
 
       // no command until the cycle after edge n + 2
       if (command_s && edge_number <= wake_edge + 2)
-        violation(WAKE_COMMAND, $sformatf("command sampled at edge %0d, n + %0d for the pixel first sampled held at edge n = %0d",
+        violation(WAKE_COMMAND, $sformatf("command sampled at edge %0d, n + %0d for the source word first sampled held at edge n = %0d",
                                           edge_number, edge_number - wake_edge, wake_edge));
 
       // a pending request opens the gates before it completes
@@ -352,7 +352,7 @@ module rpe_gate_check (
     for (int rule = 0; rule < RULES; rule++)
       if (violations[rule] > 0)
         text = {text, $sformatf(", %0d of rule %s", violations[rule], rule_name(rule_t'(rule)))};
-    $display("root gates: %0d closings judged (%0d at their exact edge), %0d wake-ups by a pixel, %0d by a request, %0d edges in test mode; violations: %0d%s",
+    $display("root gates: %0d closings judged (%0d at their exact edge), %0d wake-ups by a source word, %0d by a request, %0d edges in test mode; violations: %0d%s",
              closings, exact_closings, wake_ups, request_wake_ups, test_edges, violations.sum(), text);
   end
 
