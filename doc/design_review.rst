@@ -7,7 +7,9 @@ cases through it at full rate, at its limits and in its error and mode
 changes, recomputed its budgets, and reported the faults they could show.
 Rows 1 to 13 are their findings. Rows 14 to 18 came from a second reading
 of the plan, and each is settled in *Gouda-RPE specification* in the
-section named. The plan was changed as the table says.
+section named. Rows 19 to 25 came from a review of the first full pass
+(documents, constraints, flow scripts, run records and pictures). The plan
+was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
 count on its edge, the read-modify-write path at SS or the two cycles of
@@ -202,11 +204,10 @@ fail from the plan's numbers.
        registers, with 476.7 ps, are treated alike (section *Clocks*).
      - Insertion to both boundary groups in the report of the built tree,
        then setup and hold at SS and FF in sign-off.
-     - open: the ``src_*`` registers are early (217 ps mean at SS against
-       314 ps for the spine), but the ``out_*`` branch was pulled back to
-       the mean (310 ps) by timing repair, because the early copy made
-       ``out_ready`` miss its clock-gate enables by up to 128 ps (run
-       record r05)
+     - superseded by row 22: every register of the top is on the balanced
+       tree, the parent balances against the insertion that the
+       integration notes give, and the early branches are gone (run
+       record r08)
    * - 17
      - A core reset in mid-frame while the source keeps sending. The
        position restarts on a pixel that is not a frame start, so the rest
@@ -227,6 +228,79 @@ fail from the plan's numbers.
      - A frame that ends inside a tile after a tile of other colors,
        compared with the model.
      - ``frames``, ``padded``
+   * - 19
+     - A derivative asks for TAPS = 4. The RTL stops at an assertion, and
+       at TAPS = 3 the engine is 92,266 placed cells against the planned
+       99,000.
+     - medium
+     - Not built. A 4-tap window with an even index spans three words, two
+       of them in one bank, and a fetch cycle gives one read per bank. On
+       a tile whose depth changes at every pixel, 359 of 1,024 positions
+       need a third read that no register of the previous window supplies,
+       and the pipeline has no stall (section *Fetch*). TAPS = 3 is the
+       largest value at full rate, and the planned size is corrected to
+       the built one in the README.
+     - Model test ``FetchWindowTest``; cell counts in run record r10.
+     -
+   * - 20
+     - The top gains about 8,200 cells after synthesis (13,758 to 22,006),
+       3,782 of them hold buffers, which takes area and margin from the
+       spine.
+     - high
+     - Scan chains ordered by clock (latest leaves first, one leaf's flops
+       together) and the early branches removed (row 22). Hold buffers fell
+       to 432 at the top and to 1,025 in the partition, with the rest
+       listed by path class (section *Scan*).
+     - Breakdown by stage and path class before and after, from
+       ``flow/scripts/added_cells.py``.
+     - run record r08
+   * - 21
+     - ``out_ready`` feeds the enable of the output registers' clock gate,
+       whose clock pin is earlier than the registers. Flat timing missed by
+       7.9 ps at SS.
+     - medium
+     - The output and skid registers keep their enable multiplexers, so
+       ``out_ready`` is captured at the registers' own clock (section
+       *Clocks*).
+     - Flat timing of both levels in both modes at SS, TT and FF.
+     - run record r10
+   * - 22
+     - The sign-off configuration listed the output registers as clocked
+       apart for the interleaver's budget, while they sat at the mean
+       arrival. The early source branch was up to 157 ps at FF ahead of
+       the registers it feeds.
+     - medium
+     - Both offsets removed. Port budgets count from the mean arrival, and
+       the integration notes give the insertion from the ``clk`` pin to the
+       ``src_*`` and ``out_*`` registers at SS, TT and FF.
+     - Clock insertion per group and corner on the routed top.
+     - run records r08, r09
+   * - 23
+     - Synthesis merged the test-mode reset bypass into an OA222 whose
+       redundant term kept ``rst_n``, so crossings needed an exception of
+       scheme other.
+     - low
+     - The bypass is an instantiated AND cell, kept by synthesis and by
+       layout from global placement on, and the exception is gone (section
+       *Scan*).
+     - Sign-off crossings without the exception.
+     - run record r10
+   * - 24
+     - Two top mutants survive: a root gate's test enable and the idle
+       count's term in the wake condition.
+     - low
+     - Neither changes the ports. The gate checker follows every root
+       gate's clock against the closing, opening and test-mode rules and
+       catches both, but sign-off's benches may observe only the ports, so
+       its score still counts them as survivors.
+     - ``make ci-gates``; sign-off mutants.
+     - ``test_mode``, gate checker
+   * - 25
+     - ``make signoff`` had never run from a clean checkout.
+     - low
+     - Run once with an empty build folder on the release commit.
+     - Wall time, verdicts and figures in the run record.
+     - run record r11
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section
