@@ -65,6 +65,9 @@ export SCAN_ORDER = clock
 export CLOCK_GATE_TEST_PORT = scan_en
 
 # PLACEMENT
+# Repair keeps 5% of every slew limit in hand. Without it the scan enable reached two
+# flops at 0.325 ns at SS in sign-off, over the 0.32 ns limit, after the flow had met it.
+export SLEW_MARGIN = 5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

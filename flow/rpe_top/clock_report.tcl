@@ -20,7 +20,7 @@ proc clock_branch {term} {
         if {[string match $::env(ROOT_GATE_CELLS) $name]} {
             return [lindex [split $name .] 0]
         }
-        if {$name eq "clk_center"} {
+        if {[string match clk_center* $name]} {
             return center
         }
         set input [$driver findITerm A]
