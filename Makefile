@@ -223,6 +223,7 @@ $(PART_VIEWS)/rpe_part_%.lib: $(PART_VIEWS)/rpe_part.sdc
 $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 
 -include flow/rpe_top.mk
+include flow/analyses.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION

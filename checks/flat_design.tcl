@@ -1,0 +1,55 @@
+# LIBRARIES
+set corner $::env(FLAT_CORNER)
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set view [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib*]
+    if {[llength $view] != 1} {
+      error "no $corner view of $group $vt"
+    }
+    read_liberty [lindex $view 0]
+  }
+}
+# The SRAM view is typical only. It is read at every corner and derated below.
+read_liberty $nldm/fakeram_256x64.lib
+
+# NETLISTS
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rpe_top
+set partitions [get_cells {u_part0 u_part1 u_part2 u_part3}]
+if {[llength $partitions] != 4 || [get_property [lindex $partitions 0] is_hierarchical] != 1} {
+  error "the partitions are not linked as netlists"
+}
+
+# PARASITICS
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+if {$::env(FLAT_PART_SPEF) ne ""} {
+  foreach partition {u_part0 u_part1 u_part2 u_part3} {
+    read_spef -path $partition $::env(FLAT_PART_SPEF)
+  }
+}
+report_parasitic_annotation
+
+# CONSTRAINTS
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+
+# OpenSTA passes no clock edge through an integrated clock gate whose test enable is
+# held at 1, which leaves every gated register unclocked in shift mode. There, the test
+# controls are left free instead: every functional and scan path is then timed at the
+# shift clock, which covers the shift mode's own paths.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+# The top's constraints leave the SRAM margin to the partition views. Flat, the SRAMs
+# are timed as cells, so they get the partition's own 10% here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
