@@ -5,18 +5,18 @@ rpe_part,bench_idle_start_ns,12458.4
 rpe_part,bench_load_end_ns,10653
 rpe_part,bench_load_start_ns,2045.8
 rpe_part,bench_view_pixels_per_cycle,3.9935
-rpe_part,cell_area_um2,2837.55
+rpe_part,cell_area_um2,2799.04
 rpe_part,core_area_um2,15116.5
 rpe_part,die_area_um2,16310.9
 rpe_part,excepted_endpoints,0
 rpe_part,exceptions,4
-rpe_part,hold_slack_ns,0.01116
+rpe_part,hold_slack_ns,0.012364
 rpe_part,period_ns,0.8417
-rpe_part,power_mw,27.3278
-rpe_part,setup_slack_ns,0.03724
+rpe_part,power_mw,27.2413
+rpe_part,setup_slack_ns,0.02936
 rpe_part,synth_cells,15027
 rpe_part,timed_endpoints,16408
-rpe_part,wire_length_um,140529
+rpe_part,wire_length_um,137800
 rpe_top,bench_cycles,35934
 rpe_top,bench_idle_end_ns,29292.4
 rpe_top,bench_idle_start_ns,12458.4
