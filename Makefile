@@ -191,6 +191,9 @@ $(PART_FINAL)/rpe_part.gds: $(PART_BUILD)/final.hash | $(PART_BUILD)/route.odb
 	$(call stage_end,$(PART_BUILD)/final)
 	$(call stage_summary,$(PART_REPORTS)/final_report.txt,$(PART_BUILD)/final)
 
+# The final stage writes its DEF, netlist, parasitics and database beside the GDS.
+$(addprefix $(PART_FINAL)/rpe_part.,def v sdc spef odb): $(PART_FINAL)/rpe_part.gds
+
 $(PART_BUILD)/synth/rpe_part.v: $(PART_BUILD)/synth.v
 	mkdir -p $(dir $@)
 	cp $< $@

@@ -25,8 +25,9 @@ stage_end = @echo "$$(( $$(date +%s) - $$(cat $(1).start) )) s" > $(1).runtime; 
 
 # LAYOUT FLOW
 # $(call flow_steps,WORK,CONFIG,STEPS,VARIABLES) runs OpenROAD-flow-scripts steps without
-# their own date checks, which the content hashes replace.
-flow_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# their own date checks, which the content hashes replace. The steps of one call follow each
+# other, so they run serially whatever -j the outer make was given.
+flow_steps = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(2)) WORK_HOME=$(abspath $(1)) FLOW_VARIANT=base \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) $(4) $(3)
 

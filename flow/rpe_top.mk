@@ -228,6 +228,8 @@ $(TOP_FINAL)/rpe_top.gds: $(TOP_BUILD)/final.hash | $(TOP_BUILD)/eco.odb
 	$(call stage_summary,$(TOP_REPORTS)/final_report.txt,$(TOP_BUILD)/final)
 	$(top_summary)
 
+$(addprefix $(TOP_FINAL)/rpe_top.,def v sdc spef odb): $(TOP_FINAL)/rpe_top.gds
+
 $(eval $(call content_hash,$(TOP_BUILD)/routed_picture.hash,$(TOP_BUILD)/final.hash flow/scripts/picture.tcl,))
 
 $(TOP_FINAL)/rpe_top.png: $(TOP_BUILD)/routed_picture.hash | $(TOP_FINAL)/rpe_top.gds
