@@ -1,3 +1,9 @@
+# PORT BUFFERS
+# The timing-driven passes of global placement keep their repairs, and one of them took
+# the buffer off out_ready, whose input budget leaves it the least slack. Inputs are
+# buffered again here, which leaves every input that has its buffer alone.
+buffer_ports -inputs
+
 # Buffers added at the ports get their supplies here.
 global_connect
 
