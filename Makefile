@@ -237,8 +237,8 @@ include flow/handoff.mk
 CI_BUILD := build/ci
 CI_LEVEL_THREADS ?= 4
 
-.PHONY: ci ci-model ci-function-part ci-function-top ci-gates ci-part ci-early-top ci-spine
-ci: ci-model ci-function-part ci-function-top ci-gates ci-part ci-early-top ci-spine
+.PHONY: ci ci-taps ci-model ci-function-part ci-function-top ci-gates ci-part ci-early-top ci-spine
+ci: ci-model ci-function-part ci-function-top ci-gates ci-taps ci-part ci-early-top ci-spine
 	@echo "CI PASS"
 
 ci-model:
@@ -288,6 +288,39 @@ ci-gates:
 			status=1; \
 		fi; \
 	done < $(GATE_BUILD)/runs.txt; \
+	exit $$status
+
+# The engine is built with TAPS = 3. A short bench run at TAPS = 2 checks the other value
+# that the RTL accepts, on cases that the model generates for it, and TAPS = 4 must stop
+# at the fetch stage's assertion.
+TAPS_BUILD := $(CI_BUILD)/taps
+TAPS_RUNS := workload depth mixed
+TAPS_SOURCES = $(shell python3 -c 'import json; \
+	design = json.load(open("$(GATE_DESIGN)")); print(*design["files"], *design["bench"]["files"])')
+
+ci-taps:
+	rm -rf $(TAPS_BUILD)
+	@for taps in 2 4; do \
+		mkdir -p $(TAPS_BUILD)/$$taps; \
+		cp -r rtl $(TAPS_BUILD)/$$taps/rtl; \
+		sed -i 's/parameter int TAPS = 3/parameter int TAPS = '$$taps'/' $(TAPS_BUILD)/$$taps/rtl/rpe_part.sv; \
+		grep -q "parameter int TAPS = $$taps" $(TAPS_BUILD)/$$taps/rtl/rpe_part.sv || exit 1; \
+		python3 model/gen_cases.py --taps $$taps --out $(TAPS_BUILD)/$$taps/cases $(TAPS_RUNS) > /dev/null || exit 1; \
+		$(call verilate,rpe_tb,$(TAPS_BUILD)/$$taps/obj,$(patsubst rtl/%,$(TAPS_BUILD)/$$taps/rtl/%,$(TAPS_SOURCES))) \
+			> $(TAPS_BUILD)/$$taps/build.log 2>&1 || { tail -n 20 $(TAPS_BUILD)/$$taps/build.log; exit 1; }; \
+	done
+	@status=0; \
+	for run in $(TAPS_RUNS); do \
+		log=$(TAPS_BUILD)/2/$$run.log; \
+		if $(TAPS_BUILD)/2/obj/bench +test=$$run +cases=$(TAPS_BUILD)/2/cases < /dev/null > $$log 2>&1 \
+			&& grep -qx 'BENCH PASS' $$log; then echo "TAPS = 2, $$run: pass"; \
+		else echo "TAPS = 2, $$run: FAIL"; tail -n 4 $$log; status=1; fi; \
+	done; \
+	log=$(TAPS_BUILD)/4/workload.log; \
+	if ! $(TAPS_BUILD)/4/obj/bench +test=workload +cases=$(TAPS_BUILD)/4/cases < /dev/null > $$log 2>&1 \
+		&& grep -q 'part_fetch.sv' $$log && ! grep -qx 'BENCH PASS' $$log; then \
+		echo "TAPS = 4, workload: stopped at the fetch assertion"; \
+	else echo "TAPS = 4, workload: FAIL, the run did not stop at the fetch assertion"; tail -n 4 $$log; status=1; fi; \
 	exit $$status
 
 ci-part: part-ci

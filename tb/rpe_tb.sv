@@ -134,6 +134,7 @@ module rpe_tb;
   logic [127:0] expected_beats [OUTPUT_DEPTH];
   logic [63:0]  operations [OPERATION_DEPTH];
   string        test_name = "workload";
+  string        case_dir = "tests/cases";  // other TAPS builds read cases generated for them
   int unsigned  seed = 1;
 
   // A repeated block at the end of a run is stored once. Its words are
@@ -520,6 +521,7 @@ module rpe_tb;
     $assertoff;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period_ns)
         && (period_ns < 0.99 * CLK_PERIOD_NS || period_ns > 1.01 * CLK_PERIOD_NS))
@@ -528,9 +530,9 @@ module rpe_tb;
     out_random ^= seed * 32'h1010_1010;
 
     operations[0] = '1;
-    $readmemh({"tests/cases/", test_name, ".src.hex"}, source_words);
-    $readmemh({"tests/cases/", test_name, ".out.hex"}, expected_beats);
-    $readmemh({"tests/cases/", test_name, ".ops.hex"}, operations);
+    $readmemh({case_dir, "/", test_name, ".src.hex"}, source_words);
+    $readmemh({case_dir, "/", test_name, ".out.hex"}, expected_beats);
+    $readmemh({case_dir, "/", test_name, ".ops.hex"}, operations);
     if (operations[0][63:56] !== OP_SEGMENT) begin
       fail($sformatf("no case data for run %s", test_name));
       finish_run();
