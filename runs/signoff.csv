@@ -23,16 +23,16 @@ rpe_top,bench_idle_start_ns,12458.4
 rpe_top,bench_load_end_ns,10653
 rpe_top,bench_load_start_ns,2045.8
 rpe_top,bench_view_pixels_per_cycle,3.9935
-rpe_top,cell_area_um2,3916.22
+rpe_top,cell_area_um2,3691.39
 rpe_top,core_area_um2,76212.1
 rpe_top,die_area_um2,79009.1
-rpe_top,excepted_endpoints,730
+rpe_top,excepted_endpoints,724
 rpe_top,exceptions,16
-rpe_top,hold_slack_ns,0.006833
+rpe_top,hold_slack_ns,0.009844
 rpe_top,max_delays_ns,0.8417
 rpe_top,period_ns,0.8417
-rpe_top,power_mw,113.323
-rpe_top,setup_slack_ns,0.004347
-rpe_top,synth_cells,13758
-rpe_top,timed_endpoints,27571
-rpe_top,wire_length_um,190992
+rpe_top,power_mw,112.858
+rpe_top,setup_slack_ns,0.04106
+rpe_top,synth_cells,13919
+rpe_top,timed_endpoints,27481
+rpe_top,wire_length_um,186571
