@@ -3,8 +3,8 @@ Runs
 
 One row for each run that reached a stage worth recording. Slack is the
 worst at SS for setup and at FF for hold, in ps, from the flow's own
-report at that stage (ideal clocks before the clock tree). Cells exclude
-taps and fill. A record of each run that decided something is in this
+report at that stage (ideal clocks before the clock tree), or from the
+sign-off's report for a sign-off run. Cells exclude taps and fill. A record of each run that decided something is in this
 folder under the run's name.
 
 .. list-table::
@@ -108,4 +108,59 @@ folder under the run's name.
      - 0
      - 0
      - 22,006
+     - 190.51 x 414.72 die
+   * - r08_hold_and_clock
+     - 1ccd27a
+     - rpe_part
+     - final stage of the flow
+     - +21.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,837
+     - 82.08 x 198.72 die
+   * - r08_hold_and_clock
+     - 1ccd27a
+     - rpe_top
+     - final stage of the flow
+     - +57.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 19,228
+     - 190.51 x 414.72 die
+   * - r10_final_signoff
+     - 09486e3
+     - rpe_part
+     - sign-off, SIGNOFF PASS
+     - +29.4
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 17,087
+     - 82.08 x 198.72 die
+   * - r10_final_signoff
+     - 09486e3
+     - rpe_top
+     - sign-off, FAIL on ``port_buffers`` (``out_ready``)
+     - +56.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 19,239 (flow)
+     - 190.51 x 414.72 die
+   * - r10_final_signoff
+     - 50d53ba
+     - rpe_top
+     - sign-off, SIGNOFF PASS
+     - +41.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 19,264
      - 190.51 x 414.72 die
