@@ -239,9 +239,11 @@ fail from the plan's numbers.
        need a third read that no register of the previous window supplies,
        and the pipeline has no stall (section *Fetch*). TAPS = 3 is the
        largest value at full rate, and the planned size is corrected to
-       the built one in the README.
-     - Model test ``FetchWindowTest``; cell counts in run record r10.
-     -
+       the built one (section *Engine size*).
+     - Model test ``FetchWindowTest``; short bench runs at TAPS = 2 and
+       the stop at TAPS = 4 in ``make ci-taps``; cell counts in run record
+       r10.
+     - ``workload``, ``depth``, ``mixed`` at TAPS = 2
    * - 20
      - The top gains about 8,200 cells after synthesis (13,758 to 22,006),
        3,782 of them hold buffers, which takes area and margin from the
@@ -249,11 +251,11 @@ fail from the plan's numbers.
      - high
      - Scan chains ordered by clock (latest leaves first, one leaf's flops
        together) and the early branches removed (row 22). Hold buffers fell
-       to 432 at the top and to 1,025 in the partition, with the rest
-       listed by path class (section *Scan*).
+       to 450 at the top and to 1,201 in the partition, with the rest
+       listed by path class (section *Scan*, run record r10).
      - Breakdown by stage and path class before and after, from
        ``flow/scripts/added_cells.py``.
-     - run record r08
+     - run records r08, r10
    * - 21
      - ``out_ready`` feeds the enable of the output registers' clock gate,
        whose clock pin is earlier than the registers. Flat timing missed by

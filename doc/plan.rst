@@ -490,6 +490,18 @@ Both levels are sized from the planned cell counts, so every area below is
 an estimate until the first synthesis is counted. The outline is then
 redrawn from the counted cell area at the same utilization and aspect.
 
+Engine size
+~~~~~~~~~~~
+
+The engine was planned at about 99,000 placed cells, about 22,000 in each
+partition and 11,000 at the top, with TAPS = 2, and TAPS was to be set
+within 2 to 4 to bring the count nearest that figure. TAPS = 3 is the
+largest value that holds full throughput (section *Fetch*), so it is the
+built value. With it each partition places 17,087 cells and the top
+19,264, 87,612 in all (run record r10), about 11% under the plan. The
+planned size is corrected to about 88,000 placed cells, the built figure.
+No logic is added to reach a size and no function is cut.
+
 Cell area
 ~~~~~~~~~
 
