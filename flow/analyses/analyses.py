@@ -179,8 +179,9 @@ def segments(text, check):
 
 
 def crossing_report(options, sessions, layout):
-    setup = segments(sessions["SS"]["text"], "setup")
-    hold = segments(sessions["FF"]["text"], "hold")
+    slacks = {(check, corner): segments(sessions[corner]["text"], check)
+              for check in ("setup", "hold") for corner in ("SS", "FF")}
+    setup = slacks["setup", "SS"]
     nets = layout["segment_nets"]
     wires = layout["wires"]
     owners = {}
@@ -188,15 +189,16 @@ def crossing_report(options, sessions, layout):
         for net in members:
             owners.setdefault(net, set()).add(name)
     lines = ["Spine crossings, segment by segment, in the flat timing of both levels with the sign-off",
-             "parasitics: setup at SS and hold at FF in ps, scan inputs left out. Nets are the top's nets",
-             "on each endpoint's worst setup path. Routed length is summed from the wires in the top's",
-             "database, vias left out; 'shared' counts nets that other segments use too.",
+             "parasitics: worst setup and hold slack at SS and FF in ps, scan inputs left out. Nets are the",
+             "top's nets on each endpoint's worst setup path at SS. Routed length is summed from the wires",
+             "in the top's database, vias left out; 'shared' counts nets that other segments use too.",
              "",
-             "%-30s %5s %10s %10s %6s %10s %10s  %s" % ("segment", "ends", "setup SS", "hold FF", "nets",
-                                                         "own um", "shared um", "layers (um)")]
+             "%-30s %5s %9s %9s %9s %9s %6s %10s %10s  %s" % ("segment", "ends", "setup SS", "setup FF",
+                                                               "hold SS", "hold FF", "nets", "own um",
+                                                               "shared um", "layers (um)")]
     for name in setup:
-        if name not in hold or name not in nets:
-            raise AnalysisError("segment %s is missing at FF or in the net list" % name)
+        if any(name not in rows for rows in slacks.values()) or name not in nets:
+            raise AnalysisError("segment %s is missing at one corner or in the net list" % name)
         own = shared = 0.0
         layers = {}
         for net in nets[name]:
@@ -211,13 +213,16 @@ def crossing_report(options, sessions, layout):
                 layers[layer] = layers.get(layer, 0.0) + value
         used = ", ".join("%s %.0f" % (layer, value) for layer, value in
                          sorted(layers.items(), key=lambda item: int(item[0][1:])) if value > 0)
-        lines.append("%-30s %5d %10.1f %10.1f %6d %10.1f %10.1f  %s" % (name, setup[name][0], setup[name][1],
-                                                                      hold[name][1], len(nets[name]), own,
-                                                                      shared, used))
+        lines.append("%-30s %5d %9.1f %9.1f %9.1f %9.1f %6d %10.1f %10.1f  %s" % (
+            name, setup[name][0], setup[name][1], slacks["setup", "FF"][name][1], slacks["hold", "SS"][name][1],
+            slacks["hold", "FF"][name][1], len(nets[name]), own, shared, used))
     lines += ["", "Worst paths", ""]
     for name in setup:
-        lines.append("%-30s setup %s -> %s" % (name, setup[name][2], setup[name][3]))
-        lines.append("%-30s hold  %s -> %s" % ("", hold[name][2], hold[name][3]))
+        label = name
+        for (check, corner), rows in slacks.items():
+            row = rows[name]
+            lines.append("%-30s %-8s %s -> %s" % (label, "%s %s" % (check, corner), row[2], row[3]))
+            label = ""
     return "\n".join(lines) + "\n"
 
 

@@ -214,7 +214,7 @@ proc segment {name delay arguments} {
 }
 
 set lists $::env(ANALYSES_LISTS)
-set delays [dict get {SS max TT {} FF min} $corner]
+set delays [dict get {SS {max min} TT {} FF {max min}} $corner]
 if {[llength $delays]} {
     set net_list [open $lists/crossing_nets.txt w]
 }
