@@ -3,8 +3,9 @@ Gouda-RPE partition budgets
 
 Each of the four ``rpe_part`` instances is closed on its own against the
 budgets below, and the top is closed against the partition's timing views.
-Measured figures come from the partition's sign-off (run record r04,
-SIGNOFF PASS) unless the row names another run.
+The measured figures are from the final partition (commit 09486e3). They
+come from its sign-off in run record r10, SIGNOFF PASS, unless the row
+names run record r09, the analyses of the routed design.
 
 Ports
 -----
@@ -13,7 +14,8 @@ The outside share of every spine crossing is 60% of the 841.7 ps period
 (505 ps), for the station, the branch wire and the top's buffers. The
 partition keeps the other 40% (336.7 ps) for its pin register's setup or
 its output register's clock-to-output and the wire to the pin. Budgets
-count from the mean clock arrival at the registers.
+count from the mean clock arrival at the registers. Every input is driven
+by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -22,32 +24,46 @@ count from the mean clock arrival at the registers.
      - direction
      - outside, functional
      - outside, shift
+     - worst setup slack, SS
+     - worst hold slack, FF
    * - ``bc_fill``, ``bc_drain``, ``bc_cfg``, ``bc_data``, ``part_id``,
        ``sync_rst_n``
      - in
      - 505 ps
      - 505 ps
+     - +140.9 ps (``sync_rst_n``)
+     - +15.0 ps (``bc_data``)
    * - ``rt_valid``, ``rt_data``
      - out
      - 505 ps
      - 505 ps
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - +148.1 ps (``rt_data``)
+     - +39.4 ps (``rt_data``)
+   * - ``scan_in``
+     - in
      - 252.5 ps (30%)
      - 3.0 ns
-   * - every input
-     - in
-     - driven by ``BUFx4_ASAP7_75t_R``
-     -
-   * - every output
+     - +402.0 ps functional, +6.81 ns shift
+     - +15.0 ps
+   * - ``scan_out``
      - out
-     - 5 fF load
-     -
+     - 252.5 ps (30%)
+     - 3.0 ns
+     - +356.5 ps functional, +6.77 ns shift
+     - +56.4 ps
 
 Every port is registered at the pin, so both sides of each budget hold a
-single register stage and a wire. In the partition's sign-off, every port
-path met these budgets at SS, TT and FF, and the registers on port paths
-lay within 12 ps of the mean clock arrival.
+single register stage and a wire. The 94 registers on port paths lie
+within 12.6 ps of their mean clock arrival at SS, against the sign-off
+limit of 42.1 ps.
+
+The flat timing of both levels checks the budgets from both sides at
+once. Over every path across a partition pin it gives +102.3 ps of setup
+and +63.2 ps of hold at worst (run record r10). From the down station to a
+partition's input register the worst setup slack is +242.6 ps at SS and
+the worst hold slack +93.2 ps at FF, and from a partition's output
+register to the up station +444.0 ps and +63.7 ps (run record r09). The
+crossings are listed in *Gouda-RPE bus plan*.
 
 Clock
 -----
@@ -60,17 +76,24 @@ Clock
      - measured
    * - insertion from the ``clk`` pin, mean at SS
      - under 200 ps
-     - 163 ps
+     - 166.9 ps (122.5 ps at TT, 98.3 ps at FF)
+   * - insertion in the flat timing, from the tree's root buffer, mean at SS
+     - under 200 ps
+     - 154.9 ps, SRAMs 143.7 ps (run record r09)
    * - skew at SS
      - within the setup margin
-     - 21 ps
+     - 23.5 ps, with the worst setup slack +29.4 ps
+   * - skew at the port registers, SS
+     - 5% of the period (42.1 ps)
+     - 12.6 ps
    * - clock-pin slew at TT
      - 60 ps
-     - 30.8 ps
+     - 34.5 ps
 
 The partition's Liberty views carry this insertion inside their arcs, so
 the top's tree balances its own spine registers against the partitions'
-pins plus 163 ps.
+pins plus the insertion inside. In the flat timing the partition pins see
+226.6 ps at SS and the spine registers 387.1 ps (run record r09).
 
 Power and IR drop
 -----------------
@@ -85,12 +108,21 @@ taken at 1.4 mW.
    * - item
      - budget
      - measured
-   * - static drop in the partition
+   * - static drop in the partition, VDD
      - 1.0%
-     - 0.21% (1.44 mV)
+     - 0.197% (1.38 mV)
+   * - static drop in the partition, VSS
+     - 1.0%
+     - 0.183% (1.28 mV)
+   * - partition and top together, worst rail
+     - 2.5%
+     - 1.183% on VDD (run record r09)
    * - power of the workload, SRAMs included
      - none set
-     - 27.3 mW
+     - 27.24 mW, of which 22.85 mW in the eight SRAMs
+
+The worst point of the partition's drop is at an SRAM clock buffer in
+the channel, at (21.384, 143.37).
 
 Area and pins
 -------------
@@ -103,20 +135,33 @@ Area and pins
      - measured
    * - outline
      - about 1:2.5 at 53% starting utilization
-     - 82.08 x 198.72 um die, 77.76 x 194.40 um core, 52.6% at the start
-       (run record r02)
+     - 82.08 x 198.72 um die, 77.76 x 194.40 um core (1:2.50), 16,311 um²
+       of die against the sign-off goal of 15,800 to 17,600 um²
+   * - utilization
+     - 53% at the start
+     - 54.5% at the floorplan, 55.7% as routed (run record r09)
    * - cells
-     - 44,000 at most (the specification's ceiling)
-     - 17,565 placed
+     - 44,000 at most (sign-off ceiling, twice the estimate)
+     - 15,022 logic cells synthesized, 17,087 placed (run record r09)
+   * - SLVT share
+     - at most 32% of cells
+     - 5.5% (run record r09)
    * - signal pins
      - middle third of the east edge, on M4
-     - 100 signal pins and ``clk``
+     - 99 signal pins and ``clk``, all on M4 at the east edge, between
+       y = 66.25 and 132.40 um
    * - supply pins
      - M5 straps
-     - VDD and VSS, 15 shapes each
+     - VDD and VSS, 15 shapes each on M5
    * - routing layers
      - M1 to M5
-     - M1 to M5
+     - M2 to M5 used, none above M5
+
+The outline was drawn from the first synthesis, 2,340 um² of cells at
+52.6% (run record r02). The final netlist brings 2,614 um² of cells to the
+floorplan, so it starts at 54.5% in the same outline (run record r09).
+The floorplan check, which counts the cells of the synthesized netlist in
+the final layout, reads 54.6% at the start (run record r10).
 
 The SRAM views are typical only, so the SRAM paths and the power and drop
 figures are estimates.
