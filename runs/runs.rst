@@ -164,3 +164,25 @@ folder under the run's name.
      - 0
      - 19,264
      - 190.51 x 414.72 die
+   * - r11_clean_signoff
+     - d450408
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +29.4
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 17,087
+     - 82.08 x 198.72 die
+   * - r11_clean_signoff
+     - d450408
+     - rpe_top
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +41.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 19,264
+     - 190.51 x 414.72 die
