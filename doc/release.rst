@@ -1,0 +1,68 @@
+Gouda-RPE release 1.0
+=====================
+
+Release 1.0 is the engine at commit d450408, signed off at both levels
+and handed over with the views that ``make handoff`` builds. Its figures
+come from run record r10 (the sign-off of each level and the project's own
+checks) and were repeated from a clean checkout in run record r11. The
+first full pass, which gave SIGNOFF PASS at both levels but missed flat
+timing, is run records r04 (partition) and r07 (top).
+
+Changes since the first full pass
+---------------------------------
+
+* Every register of the top hangs on the balanced clock tree. The north
+  and south branches are gone, so the port budgets count from the mean
+  arrival, and the integration notes give the insertion from the ``clk``
+  pin to the boundary registers (run records r08, r09).
+* Scan chains at both levels are ordered by clock branch and leaf, so that
+  each link between leaves launches late and captures early (r08).
+* The output and skid registers are no longer behind an inferred clock
+  gate. ``out_ready`` is captured at the registers' own clock, which
+  removed the flat timing miss on the gate's enable (r10).
+* The test-mode reset bypass is an instantiated AND cell, kept by
+  synthesis and layout, and the crossing exception of scheme other is gone
+  (r10).
+* The sign-off configuration no longer names a separate output branch,
+  since none exists.
+* A bench run in test mode and a checker of the root gates against the
+  closing, opening and test-mode rules run in CI (``make ci-gates``).
+* The partition's repair keeps 5% of the slew limits in hand.
+* The top's inputs are buffered again after timing-driven placement,
+  which had taken the buffer off ``out_ready`` (r10).
+* CI runs the bench at TAPS = 2 and checks that TAPS = 4 stops at the
+  fetch assertion (``make ci-taps``).
+* ``make -j`` builds both levels from an empty build folder.
+* A scripted ECO stage runs on the routed top ahead of the final stage.
+* ``make analyses`` and ``make handoff`` build the final analyses and the
+  hand-off views with their manifest. The GDS is written without
+  timestamps.
+* TAPS = 4 is shown not to hold full rate (model test
+  ``FetchWindowTest``), TAPS = 3 stays the built value, and the planned
+  size in *Gouda-RPE specification*, section *Engine size*, is corrected
+  to the built one.
+
+.. list-table:: First full pass against release 1.0
+   :header-rows: 1
+
+   * - figure
+     - first full pass (r04, r07)
+     - release 1.0 (r10)
+   * - partition setup at SS, hold at FF (ps)
+     - +37.2, +11.2
+     - +29.4, +12.4
+   * - top setup at SS, hold at FF (ps)
+     - +4.3, +6.8
+     - +41.1, +9.8
+   * - flat timing, worst setup at SS (ps)
+     - -7.9
+     - +29.4
+   * - placed cells, partition and top
+     - 17,565 and 22,006
+     - 17,087 and 19,264
+   * - hold buffers, partition and top
+     - 1,606 and 3,782
+     - 1,201 and 450
+   * - engine, placed cells
+     - 92,266
+     - 87,612
