@@ -21,6 +21,10 @@ synthesize = SYNTH_TOP=$(1) SYNTH_RTL='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH
 # The layout flow runs its steps in this program, which reads OpenROAD's scripts.
 PNR_EXE := $(shell command -v $(LAYPNR))
 
+# The top's own settings of the layout program, sourced ahead of global placement.
+PNR_TOP_HOOKS := tools/top_layout.tcl
+PNR_TOP_VARIABLES := PRE_GLOBAL_PLACE_TCL=$(abspath $(PNR_TOP_HOOKS))
+
 # SIMULATION AND EQUIVALENCE
 SIM_THREADS ?= 2
 simulate = $(POPPY) sim --threads $(SIM_THREADS) --seed $(2) $(1)
