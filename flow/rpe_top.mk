@@ -9,7 +9,7 @@ TOP_CHECKS := $(wildcard flow/scripts/check_*.tcl)
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/rpe_top/,outline.tcl floorplan.tcl partitions.tcl \
 	center.tcl pdn.tcl floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(TOP_CHECKS)
 TOP_GPLACE_HOOKS := $(addprefix flow/rpe_top/,pins.tcl global_place_checks.tcl) \
-	flow/scripts/scan_stitch.tcl $(TOP_CHECKS)
+	flow/scripts/scan_stitch.tcl $(TOP_CHECKS) $(PNR_TOP_HOOKS)
 TOP_PLACE_HOOKS := flow/rpe_top/place_report.tcl $(TOP_CHECKS)
 TOP_RESULTS = $(TOP_BUILD)/work/results/asap7/rpe_top/base
 TOP_REPORTS = $(TOP_BUILD)/work/reports/asap7/rpe_top/base
@@ -28,7 +28,7 @@ TOP_FLOW_VARIABLES := TOP_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TO
 	PART_LEF=$(abspath $(TOP_PART_LEF)) PART_SLOW_LIB=$(abspath $(TOP_PART_SLOW_LIB)) \
 	PART_FAST_LIB=$(abspath $(TOP_PART_FAST_LIB)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
-	SDF*_75t_R SDF*_75t_SL DFF*_75t_R DFF*_75t_SL ICG*DC_ASAP7*'
+	SDF*_75t_R SDF*_75t_SL DFF*_75t_R DFF*_75t_SL ICG*DC_ASAP7*' $(PNR_TOP_VARIABLES)
 top_flow = $(call flow_steps,$(TOP_BUILD)/work,$(TOP_CONFIG),$(1),$(TOP_FLOW_VARIABLES))
 
 .PHONY: top-synth top-floorplan top-place
