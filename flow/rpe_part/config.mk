@@ -80,6 +80,9 @@ export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/place_report.tcl
 # been read again against the built tree.
 export PRE_CTS_TCL = $(PART_FLOW)/cts_setup.tcl
 export POST_CTS_TCL = $(PART_FLOW)/cts_repair.tcl
+# The SRAMs are clocked from two levels above the register leaves, about 40 ps ahead of
+# the flops that feed them, against the 50 ps of hold on their inputs.
+export SRAM_CLOCK_LIFT = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers took about 40 ps off the insertion delay of a tree of RVT ones.
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \

@@ -1,6 +1,6 @@
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net one level
-# above the nearest register leaf buffer. The wire to the SRAM and its 25 fF pin then make
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net
+# SRAM_CLOCK_LIFT buffer levels above the input of the nearest register leaf buffer. The wire to the SRAM and its 25 fF pin then make
 # up for that level, and the SRAM is clocked a little ahead of the flops around it, which
 # eases the 50 ps of hold on its inputs. Leaves behind clock gates and inverted leaves are
 # passed over.
@@ -58,9 +58,11 @@ foreach item $::sram_clock_pins {
     }
     set leaf [lindex $best 0]
     set parent [[$leaf findITerm A] getNet]
-    foreach driver [$parent getITerms] {
-        if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            set parent [[[$driver getInst] findITerm A] getNet]
+    for {set level 0} {$level < $::env(SRAM_CLOCK_LIFT)} {incr level} {
+        foreach driver [$parent getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                set parent [[[$driver getInst] findITerm A] getNet]
+            }
         }
     }
     $pin connect $parent
