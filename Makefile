@@ -94,6 +94,9 @@ $(PART_BUILD)/gplace.odb: $(PART_BUILD)/gplace.hash | $(PART_BUILD)/floorplan.od
 	cp $(PART_RESULTS)/3_3_place_gp.odb $@
 	$(call stage_end,$(PART_BUILD)/gplace)
 
+# The top balances its scan chains against the partition's chain report.
+$(PART_BUILD)/scan_chains.txt: $(PART_BUILD)/gplace.odb
+
 $(eval $(call content_hash,$(PART_BUILD)/place.hash,$(PART_BUILD)/gplace.hash $(PART_CONFIG) \
 	$(PART_PLACE_HOOKS),$(PNR_VERSION) $(PART_FLOW_VARIABLES)))
 

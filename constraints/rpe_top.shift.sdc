@@ -49,7 +49,7 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # SCAN CHAINS
-# Chains 16 to 18 of the top and 0 to 15 of the partitions shift on clk, and
+# Chains 0 to 18 shift on clk, 0 to 15 of them through the partitions, and
 # chain 19 on hclk. The tester gets 3 ns of the 10 ns shift period each way.
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -19,6 +19,7 @@ TOP_PART_LEF ?= build/rpe_part/views/rpe_part.lef
 TOP_PART_SLOW_LIB ?= build/rpe_part/views/rpe_part_SS.lib
 TOP_PART_FAST_LIB ?= build/rpe_part/views/rpe_part_FF.lib
 TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
+TOP_PART_SCAN_CHAINS ?= build/rpe_part/scan_chains.txt
 
 # Barred in layout: the platform's crowded cells, flops without a scan twin, flops of any
 # threshold but the first, and the clock gates with a slow enable. ICGx4DC needs about
@@ -26,7 +27,7 @@ TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
 # out_ready cannot give.
 TOP_FLOW_VARIABLES := TOP_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
 	PART_LEF=$(abspath $(TOP_PART_LEF)) PART_SLOW_LIB=$(abspath $(TOP_PART_SLOW_LIB)) \
-	PART_FAST_LIB=$(abspath $(TOP_PART_FAST_LIB)) \
+	PART_FAST_LIB=$(abspath $(TOP_PART_FAST_LIB)) PART_SCAN_CHAINS=$(abspath $(TOP_PART_SCAN_CHAINS)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
 	SDF*_75t_R SDF*_75t_SL DFF*_75t_R DFF*_75t_SL ICG*DC_ASAP7*' $(PNR_TOP_VARIABLES)
 top_flow = $(call flow_steps,$(TOP_BUILD)/work,$(TOP_CONFIG),$(1),$(TOP_FLOW_VARIABLES))
@@ -76,7 +77,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash | $(TOP_BUILD)/synth.v
 	$(call stage_end,$(TOP_BUILD)/floorplan)
 
 $(eval $(call content_hash,$(TOP_BUILD)/gplace.hash,$(TOP_BUILD)/floorplan.hash $(TOP_CONFIG) \
-	$(TOP_GPLACE_HOOKS),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))
+	$(TOP_GPLACE_HOOKS) $(TOP_PART_SCAN_CHAINS),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))
 
 $(TOP_BUILD)/gplace.odb: $(TOP_BUILD)/gplace.hash | $(TOP_BUILD)/floorplan.odb
 	$(call stage_start,$(TOP_BUILD)/gplace)

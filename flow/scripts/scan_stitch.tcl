@@ -118,10 +118,61 @@ proc output_net {block inst} {
     return $net
 }
 
+# SHARED CHAINS
+# A scan_in port wired to a partition's scan_in pin starts a chain through that
+# partition. With SCAN_BLOCK_CHAINS naming the partition's chain report, the top's flops
+# of the partition's clock are spread over its own chains and these, ahead of the
+# partition's pin, so that every chain of a clock comes out about equally long.
+set block_lengths {}
+if {[info exists ::env(SCAN_BLOCK_CHAINS)] && $::env(SCAN_BLOCK_CHAINS) ne ""} {
+    set handle [open $::env(SCAN_BLOCK_CHAINS)]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^chain (\d+) on '[^']*' (\d+) flops} $line -> index length]} {
+            dict set block_lengths $index $length
+        }
+    }
+    close $handle
+    if {![dict size $block_lengths]} {
+        error "No chain lengths in $::env(SCAN_BLOCK_CHAINS)"
+    }
+}
+set shared {}
+foreach port [$block getBTerms] {
+    if {![regexp "^$::env(SCAN_IN_PORT)\\\[(\\d+)\\\]\$" [$port getName] -> index]} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        if {![regexp "^$::env(SCAN_IN_PORT)\\\[(\\d+)\\\]\$" [[$pin getMTerm] getName] -> inner]} continue
+        if {![dict size $block_lengths]} {
+            error "Chain $index runs through [$inst getName], but SCAN_BLOCK_CHAINS is not given"
+        }
+        if {![dict exists $block_lengths $inner]} {
+            error "No length for chain $inner of [$inst getName]"
+        }
+        set clock [clock_root [[$inst findITerm $::env(SCAN_BLOCK_CLOCK_PIN)] getNet]]
+        dict lappend shared $clock [list $index $pin [dict get $block_lengths $inner]]
+    }
+}
+
 # LINKS
 # SDFH has only an inverted output, so every link inverts: a chain of n flops hands
 # scan_out the shifted data inverted n times.
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+proc stitch {block flops previous} {
+    foreach flop $flops {
+        set inst [lindex $flop 3]
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $previous
+        set previous [output_net $block $inst]
+        puts $::scan_report "  [$inst getName]"
+    }
+    return $previous
+}
+
+set ::scan_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set report $::scan_report
 set removed {}
 set chain $first_chain
 set total 0
@@ -133,10 +184,37 @@ dict for {clock chains} $groups {
       set flops [clock_order $flops]
   }
   set count [llength $flops]
+  incr total $count
+
+  # Each shared chain takes what brings it to the clock's mean length.
+  set through [expr {[dict exists $shared $clock] ? [lsort -integer -index 0 [dict get $shared $clock]] : {}}]
+  set inside 0
+  foreach entry $through {
+      incr inside [lindex $entry 2]
+  }
+  set mean [expr {round(double($count + $inside) / ($chains + [llength $through]))}]
+  set next 0
+  foreach entry $through {
+    lassign $entry index block_pin length
+    set segment [expr {min(max(0, $mean - $length), $count - $next)}]
+    set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$index\]"]
+    set previous [$in_port getNet]
+    set partition [[$block_pin getInst] getName]
+    puts $report "chain $index on '$clock' [expr {$segment + $length}] flops from [$in_port getName]:\
+        $segment of the top, then $length in $partition from [[$block_pin getMTerm] getName]"
+    if {$segment} {
+        $block_pin disconnect
+        set previous [stitch $block [lrange $flops $next [expr {$next + $segment - 1}]] $previous]
+        $block_pin connect $previous
+        incr next $segment
+    }
+  }
+  set flops [lrange $flops $next end]
+  set count [llength $flops]
   if {$count < $chains} {
       error "Only $count scan flops on '$clock' for $chains chains"
   }
-  incr total $count
+
   for {set link 0} {$link < $chains} {incr link; incr chain} {
     set first [expr {$link * $count / $chains}]
     set last [expr {($link + 1) * $count / $chains - 1}]
@@ -151,14 +229,7 @@ dict for {clock chains} $groups {
         $in_port connect $previous
     }
     puts $report "chain $chain on '$clock' [expr {$last - $first + 1}] flops from [$in_port getName] to [$out_port getName]"
-    foreach flop [lrange $flops $first $last] {
-        set inst [lindex $flop 3]
-        set pin [$inst findITerm SI]
-        $pin disconnect
-        $pin connect $previous
-        set previous [output_net $block $inst]
-        puts $report "  [$inst getName]"
-    }
+    set previous [stitch $block [lrange $flops $first $last] $previous]
 
     # The port keeps its buffer, whose input moves from the tie to the chain.
     set port_net [$out_port getNet]
