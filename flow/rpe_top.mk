@@ -9,7 +9,7 @@ TOP_CHECKS := $(wildcard flow/scripts/check_*.tcl)
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/rpe_top/,outline.tcl floorplan.tcl partitions.tcl \
 	center.tcl pdn.tcl floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(TOP_CHECKS)
 TOP_GPLACE_HOOKS := $(addprefix flow/rpe_top/,pins.tcl global_place_checks.tcl) \
-	flow/scripts/scan_stitch.tcl $(TOP_CHECKS) $(PNR_TOP_HOOKS)
+	flow/scripts/scan_stitch.tcl flow/rpe_top/spine_nets.tcl $(TOP_CHECKS) $(PNR_TOP_HOOKS)
 TOP_PLACE_HOOKS := flow/rpe_top/place_report.tcl $(TOP_CHECKS)
 TOP_RESULTS = $(TOP_BUILD)/work/results/asap7/rpe_top/base
 TOP_REPORTS = $(TOP_BUILD)/work/reports/asap7/rpe_top/base

@@ -73,6 +73,12 @@ export SCAN_BLOCK_CLOCK_PIN = clk
 export SCAN_BAND = 10.8
 export SCAN_ORDER = clock
 
+# SPINE
+# Spine nets that span at least SPINE_NET_SPAN um keep to the bus plan's layers.
+export SPINE_NET_SPAN = 30
+export SPINE_BROADCAST_LAYERS = M6-M7
+export SPINE_RETURN_LAYERS = M4-M5
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
