@@ -22,8 +22,9 @@ PART_CONFIG := flow/rpe_part/config.mk
 PART_CHECKS := $(wildcard flow/scripts/check_*.tcl)
 PART_FLOORPLAN_HOOKS := $(addprefix flow/rpe_part/,outline.tcl macros.tcl pins.tcl pdn.tcl \
 	floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(PART_CHECKS)
-PART_GPLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/rpe_part/global_place_checks.tcl $(PART_CHECKS)
-PART_PLACE_HOOKS := flow/rpe_part/place_report.tcl $(PART_CHECKS)
+PART_GPLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl \
+	flow/rpe_part/global_place_checks.tcl $(PART_CHECKS)
+PART_PLACE_HOOKS := flow/scripts/scan_enable_slew.tcl flow/rpe_part/place_report.tcl $(PART_CHECKS)
 PART_CTS_HOOKS := flow/rpe_part/cts_setup.tcl flow/rpe_part/cts_repair.tcl flow/scripts/stage_report.tcl
 PART_GROUTE_HOOKS := $(addprefix flow/scripts/,global_route_report.tcl markers.tcl stage_report.tcl)
 PART_ROUTE_HOOKS := $(addprefix flow/scripts/,route_report.tcl markers.tcl stage_report.tcl) flow/rpe_part/fill_report.tcl
@@ -90,7 +91,7 @@ $(PART_BUILD)/gplace.odb: $(PART_BUILD)/gplace.hash | $(PART_BUILD)/floorplan.od
 	cp $(PART_BUILD)/floorplan.sdc $(PART_RESULTS)/2_floorplan.sdc
 	$(call part_flow,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(PART_RESULTS)/3_3_place_gp.def $(PART_BUILD)/gplace.def
-	cp $(PART_REPORTS)/scan_chains.txt $(PART_BUILD)/
+	cp $(PART_REPORTS)/scan_chains.txt $(PART_REPORTS)/spare_cells.txt $(PART_BUILD)/
 	cp $(PART_RESULTS)/3_3_place_gp.odb $@
 	$(call stage_end,$(PART_BUILD)/gplace)
 

@@ -90,7 +90,7 @@ def read_def(path):
             raise CheckError("unparsed component: " + item[:80])
         name, master, extra, _, x, y, orient = match.groups()
         components[name] = {"master": master, "x": int(x) / scale, "y": int(y) / scale,
-                            "orient": orient, "repair": "SOURCE TIMING" in extra}
+                            "orient": orient, "repair": "SOURCE TIMING" in extra, "spare": name.startswith("spare")}
     design["components"] = components
 
     pins = {}
@@ -200,8 +200,10 @@ def follow_chains(design, lef, chains, partition_master=None):
                     stops += next_stops(output, inverted ^ master.startswith("INV"), seen)
         return stops
 
+    # Spare flops stay off the chains until an ECO uses them.
     results = []
-    scan_flops = {name for name, item in components.items() if item["master"].startswith("SDF")}
+    scan_flops = {name for name, item in components.items()
+                  if item["master"].startswith("SDF") and not name.startswith("spare")}
     on_chain = set()
     for chain in range(chains):
         start = "scan_in[%d]" % chain
@@ -238,6 +240,8 @@ def follow_chains(design, lef, chains, partition_master=None):
     left = scan_flops - on_chain
     if left:
         raise CheckError("%d scan flops on no chain, for example %s" % (len(left), sorted(left)[0]))
+    spares = [name for name, item in components.items() if item["master"].startswith("SDF") and item["spare"]]
+    print("%d spare flops left off the chains" % len(spares))
     return results
 
 
@@ -254,16 +258,18 @@ def check_partition(design, lef, config, failures):
     core = bound(design["rows"] + list(macro_boxes.values()))
 
     # Utilization and outline
-    # Cells that placement added for timing are left out, so that the figure is the starting
-    # utilization of the synthesized netlist whatever stage the DEF comes from.
-    cell_area = sum(area(box_of(item, lef)) for item in cells if not item["repair"])
-    added_area = sum(area(box_of(item, lef)) for item in cells if item["repair"])
+    # Cells that placement added for timing and the spare cells are left out, so that the
+    # figure is the starting utilization of the synthesized netlist whatever stage the DEF
+    # comes from.
+    cell_area = sum(area(box_of(item, lef)) for item in cells if not item["repair"] and not item["spare"])
+    added_area = sum(area(box_of(item, lef)) for item in cells if item["repair"] or item["spare"])
+    spare_area = sum(area(box_of(item, lef)) for item in cells if item["spare"])
     macro_area = sum(area(box) for box in macro_boxes.values())
     utilization = (cell_area + macro_area) / area(core)
     print("starting utilization %.3f (cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um)" %
           (utilization, cell_area, macro_area, core[2] - core[0], core[3] - core[1]))
-    print("utilization with %.1f um2 added in placement %.3f" %
-          (added_area, (cell_area + added_area + macro_area) / area(core)))
+    print("utilization with %.1f um2 added in placement (%.1f um2 of spare cells) %.3f" %
+          (added_area, spare_area, (cell_area + added_area + macro_area) / area(core)))
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append("utilization %.3f outside %.2f +- %.2f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
     aspect = (die[3] - die[1]) / (die[2] - die[0])

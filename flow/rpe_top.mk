@@ -9,8 +9,9 @@ TOP_CHECKS := $(wildcard flow/scripts/check_*.tcl)
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/rpe_top/,outline.tcl floorplan.tcl partitions.tcl \
 	center.tcl pdn.tcl floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(TOP_CHECKS)
 TOP_GPLACE_HOOKS := $(addprefix flow/rpe_top/,pins.tcl global_place_checks.tcl) \
-	flow/scripts/scan_stitch.tcl flow/rpe_top/spine_nets.tcl $(TOP_CHECKS) $(PNR_TOP_HOOKS)
-TOP_PLACE_HOOKS := flow/rpe_top/place_report.tcl $(TOP_CHECKS)
+	flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/rpe_top/spine_nets.tcl $(TOP_CHECKS) \
+	$(PNR_TOP_HOOKS)
+TOP_PLACE_HOOKS := flow/scripts/scan_enable_slew.tcl flow/rpe_top/place_report.tcl $(TOP_CHECKS)
 TOP_RESULTS = $(TOP_BUILD)/work/results/asap7/rpe_top/base
 TOP_REPORTS = $(TOP_BUILD)/work/reports/asap7/rpe_top/base
 
@@ -85,7 +86,7 @@ $(TOP_BUILD)/gplace.odb: $(TOP_BUILD)/gplace.hash | $(TOP_BUILD)/floorplan.odb
 	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	$(call top_flow,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(TOP_RESULTS)/3_3_place_gp.def $(TOP_BUILD)/gplace.def
-	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_BUILD)/
+	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_REPORTS)/spare_cells.txt $(TOP_BUILD)/
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
 	$(call stage_end,$(TOP_BUILD)/gplace)
 
@@ -133,7 +134,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-final: $(TOP_FINAL)/rpe_top.gds doc/images/rpe_top_routed.png
+top-final: $(TOP_FINAL)/rpe_top.gds doc/images/rpe_top_routed.png $(TOP_FINAL)/spare_tracks.txt
 top-all: top-place top-final
 
 $(eval $(call content_hash,$(TOP_BUILD)/cts.hash,$(TOP_BUILD)/place.hash $(TOP_CONFIG) \
@@ -239,3 +240,14 @@ $(TOP_FINAL)/rpe_top.png: $(TOP_BUILD)/routed_picture.hash | $(TOP_FINAL)/rpe_to
 doc/images/rpe_top_routed.png: $(TOP_FINAL)/rpe_top.png
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# SPARE ACCESS
+# The free routing tracks over one spare gate beside the AHB-Lite slave, on the routed top.
+TOP_TRACKS_CELL := spare_ahb_nand2
+TOP_TRACKS_LAYERS := M2 M3 M4 M5
+
+$(TOP_FINAL)/spare_tracks.txt: $(TOP_BUILD)/final.hash flow/scripts/spare_tracks.tcl | $(TOP_FINAL)/rpe_top.gds
+	TRACKS_LEFS='$(KIT_LEFS) $(TOP_PART_LEF)' TRACKS_DEF=$(TOP_FINAL)/rpe_top.def TRACKS_CELL=$(TOP_TRACKS_CELL) \
+		TRACKS_LAYERS='$(TOP_TRACKS_LAYERS)' TRACKS_OUT=$@ openroad -exit -no_splash flow/scripts/spare_tracks.tcl \
+		> $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	cat $@

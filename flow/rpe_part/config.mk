@@ -73,7 +73,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place_checks.tcl
+# The placement repair also sees the scan enable nets, which both modes hold constant.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_slew.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/place_report.tcl
+
+# SPARE CELLS
+# Clusters of this mix are added after global placement, about 1% of the cells, spread
+# over the rows outside the SRAMs and their gap keep-outs.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 \
+	AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_SHARE = 1.0
+export SPARE_CLOCK = clk
 
 # CLOCK TREE
 # The tree is built alone, and timing is repaired in the hook once the port delays have

@@ -1,4 +1,7 @@
-# Buffers added at the ports get their supplies here.
+# SPARE CELLS
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+
+# Buffers added at the ports and the spare cells get their supplies here.
 global_connect
 set ::env(POWER_GRID_CHECK_ARGS) -floorplanning
 source $::env(FLOW_SCRIPTS)/check_macros.tcl

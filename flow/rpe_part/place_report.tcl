@@ -9,7 +9,7 @@ source $::env(FLOW_SCRIPTS)/check_timing_setup.tcl
 # CELLS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create cells 0 taps 0 macros 0 flops 0 scan 0 gates 0 LVT 0 RVT 0 SLVT 0]
+set counts [dict create cells 0 spares 0 taps 0 macros 0 flops 0 scan 0 gates 0 LVT 0 RVT 0 SLVT 0]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
     dict incr counts cells
     if {[regexp {_75t_(SL|L|R)$} $name -> vt]} {
         dict incr counts [dict get {L LVT R RVT SL SLVT} $vt]
+    }
+    if {[string match spare* [$inst getName]]} {
+        dict incr counts spares
+        continue
     }
     if {[string match SDF* $name]} {
         dict incr counts scan
@@ -52,7 +56,7 @@ puts $report [format "core                 %.2f x %.2f um" [expr {double([$core 
     [expr {double([$core dy]) / $dbu}]]
 puts $report [format "utilization          %.1f %%  (cells, taps and macros over the core)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-foreach key {cells flops scan gates taps macros} {
+foreach key {cells spares flops scan gates taps macros} {
     puts $report [format "%-20s %d" $key [dict get $counts $key]]
 }
 foreach vt {LVT RVT SLVT} {

@@ -85,8 +85,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_checks.tcl
+# The placement repair also sees the scan enable nets, which both modes hold constant.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_slew.tcl
 export KEPT_CELLS = u_reset.u_bypass.u_cell
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
+
+# SPARE CELLS
+# Clusters of this mix are added after global placement, about 1% of the cells. One stands
+# beside each module where software-visible changes land, on that module's clock, and the
+# rest are spread along the spine. The middle channel's wings are kept for wires. The spare
+# flops on clk hang on the spine's root gate, which also clocks the gather and counters, so
+# they stop in idle with the registers around them.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 \
+	AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_SHARE = 1.0
+export SPARE_CLOCK = u_gate_spine.u_icg/GCLK
+export SPARE_NEAR = u_ahb hclk u_counters u_gate_spine.u_icg/GCLK u_output u_gate_spine.u_icg/GCLK
 
 # CLOCK TREE
 # The trunk and the center buffer are made in the hook ahead of the tree, and every

@@ -4,7 +4,10 @@
 # buffered again here, which leaves every input that has its buffer alone.
 buffer_ports -inputs
 
-# Buffers added at the ports get their supplies here.
+# SPARE CELLS
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+
+# Buffers added at the ports and the spare cells get their supplies here.
 global_connect
 
 # KEPT CELLS

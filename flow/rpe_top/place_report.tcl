@@ -16,7 +16,7 @@ source $::env(FLOW_SCRIPTS)/check_timing_setup.tcl
 # Taps are counted apart from the cells, and the partitions as macros.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create cells 0 flops 0 scan 0 gates 0 buffers 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0]
+set counts [dict create cells 0 spares 0 flops 0 scan 0 gates 0 buffers 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,6 +36,10 @@ foreach inst [$block getInsts] {
     dict incr counts cells
     if {[regexp {_75t_(SL|L|R)$} $name -> vt]} {
         dict incr counts [dict get {L LVT R RVT SL SLVT} $vt]
+    }
+    if {[string match spare* [$inst getName]]} {
+        dict incr counts spares
+        continue
     }
     if {[regexp {^(DFF|SDF)} $name]} {
         dict incr counts flops
@@ -64,7 +68,7 @@ puts $report [format "utilization          %.1f %%  (cells, taps and partitions 
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "cell utilization     %.1f %%  (cells and taps over the core outside the partitions)" \
     [expr {100 * $cell_area / ($core_area - $macro_area)}]]
-foreach key {cells flops scan gates buffers taps macros} {
+foreach key {cells spares flops scan gates buffers taps macros} {
     puts $report [format "%-20s %d" $key [dict get $counts $key]]
 }
 foreach vt {LVT RVT SLVT} {

@@ -4,11 +4,16 @@ proc stage_report {stage} {
     set block [ord::get_db_block]
     set cells 0
     set buffers 0
+    set spares 0
+    set kept 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         incr cells
-        if {[regexp {^(BUF|HB)} [$master getName]]} {
+        if {[string match spare* [$inst getName]]} {
+            incr spares
+            incr kept [$inst isDoNotTouch]
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
             incr buffers
         }
     }
@@ -23,6 +28,7 @@ proc stage_report {stage} {
     puts $report [format "hold TNS fast        %.1f ps" [total_negative_slack -min -corner fast]]
     puts $report "cells                $cells (no taps, fill or macros)"
     puts $report "buffers              $buffers"
+    puts $report "spare cells          $spares ($kept dont_touch)"
     close $report
 
     foreach corner {slow fast} {
