@@ -9,12 +9,16 @@ is followed forward to the pin that it ends on and back to the pin that drives
 it, and counted by path class:
 
   scan hop       ends on a scan flop's SI pin (shift mode)
+  SRAM input     ends only on pins of macros other than the partitions
   partition in   ends on a partition's input pin (spine, down)
   partition out  starts at a partition's output pin (spine, up)
   port           starts at an input port or ends at an output port
   crossing       ends on a synchronizer or a crossing register
   register       any other register-to-register path, by the module that
                  holds the capturing register
+
+Spare cells (instances named spare*) are designed in after global placement
+and are counted apart from the cells that layout added, by cell type.
 
 The script exits 1 when the netlist has no instances or a hold buffer
 whose ends cannot be found, so that a bad input is never read as a zero.
@@ -113,9 +117,16 @@ def main():
                 return prefix.rstrip("_")
         return None
 
+    def is_spare(name):
+        return name.split(".")[-1].lstrip("\\").startswith("spare")
+
     added = collections.Counter()
+    spares = collections.Counter()
     for cell, name, pins in instances:
         if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        if is_spare(name):
+            spares[cell] += 1
             continue
         key = group(name)
         if key:
@@ -193,8 +204,12 @@ def main():
         start_cell = by_name[start_name][0] if start_name in by_name else "port"
         if start is None and ins[0].split("[")[0] in ports:
             start_name = "(port)"
+        macro_ends = [load for load, _ in ends if load in by_name and by_name[load][0] not in cells_seen
+                      and by_name[load][0] != "rpe_part"]
         if pin == "SI":
             label = "scan hop"
+        elif len(macro_ends) == len(ends):
+            label = "SRAM input"
         elif end_cell == "rpe_part":
             label = "partition in"
         elif start_cell == "rpe_part":
@@ -219,6 +234,9 @@ def main():
              "", "added cells by kind:"]
     for key, value in added.most_common():
         lines.append(f"  {key:12s} {value:6d}")
+    lines += ["", f"spare cells: {sum(spares.values())}, by type:"]
+    for key, value in sorted(spares.items()):
+        lines.append(f"  {key:24s} {value:6d}")
     lines += ["", f"hold buffers: {len(hold)} in {chains} chains, by path class:"]
     for key, value in classes.most_common():
         lines.append(f"  {key:14s} {value:6d}")
