@@ -21,6 +21,7 @@ TIE_CELLS = ("TIEHI", "TIELO")
 RESET_PORTS = ("test_mode", "rst_n", "hresetn")
 GATHER_MODULES = ("u_gather", "u_output")
 AHB_MODULES = ("u_ahb", "u_cdc")
+SPARE_PREFIX = "spare"
 NOT_CELLS = ("BLOCK", "CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
 UNTRACED_LIMIT = 5
 
@@ -644,6 +645,7 @@ def main():
     other = collections.Counter()
     placed = {}
     ties = {}
+    spares = collections.Counter()
     untraced = []
     one_sided = []
     lines = [f"synthesized netlist  {args.synth}"]
@@ -685,6 +687,10 @@ def main():
             return instance in cells and (instance not in synth_cells or passes(design, instance))
 
         for name in sorted(new_cells):
+            # Spare cells and their ties are designed in, not added by repair.
+            if name.startswith(SPARE_PREFIX):
+                spares[stage] += 1
+                continue
             drivers, loads = trace(design, name, is_added)
             if not drivers and not loads:
                 untraced.append(f"{stage} {name} {design.masters[name]}")
@@ -702,6 +708,8 @@ def main():
                 (instance not in synth_cells or passes(previous, instance))
 
         for name in sorted(gone_cells):
+            if name.startswith(SPARE_PREFIX):
+                fail(f"{stage}: spare cell {name} was removed")
             drivers, loads = trace(previous, name, was_added)
             if not drivers and not loads:
                 untraced.append(f"{stage} {name} {previous.masters[name]} (removed)")
@@ -727,7 +735,7 @@ def main():
     balance = {}
     count = len(synth_cells)
     for stage in columns:
-        count += sum(added[(label, stage)] for label in CLASSES)
+        count += sum(added[(label, stage)] for label in CLASSES) + spares[stage]
         count -= sum(removed[(label, stage)] for label in CLASSES)
         balance[stage] = count
         if count != placed[stage]:
@@ -739,15 +747,17 @@ def main():
         summary[("removed", stage)] = sum(removed[(label, stage)] for label in CLASSES)
         summary[("net change", stage)] = summary[("added", stage)] - summary[("removed", stage)]
         summary[("placed cells", stage)] = placed[stage]
+        summary[("spare cells and their ties", stage)] = sum(spares[earlier] for earlier in
+                                                             columns[:columns.index(stage) + 1])
+        summary[("placed, no spares", stage)] = placed[stage] - summary[("spare cells and their ties", stage)]
         summary[("of which tie cells", stage)] = ties[stage]
-        summary[("placed, no tie cells", stage)] = placed[stage] - ties[stage]
 
     lines += table("added cells", CLASSES, columns, added)
     lines += table("", ["added", "removed", "net change"], columns, summary)[1:]
-    lines += table("", ["placed cells", "of which tie cells", "placed, no tie cells"],
-                   columns, summary, total=False)[1:]
-    lines.append(f"synthesized cells {len(synth_cells)} (no partitions), "
-                 f"plus the net changes gives {balance[columns[-1]]}")
+    lines += table("", ["placed cells", "spare cells and their ties", "placed, no spares",
+                        "of which tie cells"], columns, summary, total=False)[1:]
+    lines.append(f"synthesized cells {len(synth_cells)} (no partitions), plus the net changes "
+                 f"and the spares gives {balance[columns[-1]]}")
     lines.append("")
     lines += table("removed cells", CLASSES, columns, removed)
     lines.append("")
