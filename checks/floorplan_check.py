@@ -193,11 +193,12 @@ def follow_chains(design, lef, chains, partition_master=None):
                 stops.append((inst, "SI", inverted))
             elif master == partition_master and pin.startswith("scan_in"):
                 stops.append((inst, pin, inverted))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and inst not in seen:
+            elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A" and inst not in seen:
+                # Repair may also use the clock inverters on data nets.
                 seen.add(inst)
                 output = net_of.get((inst, "Y"))
                 if output:
-                    stops += next_stops(output, inverted ^ master.startswith("INV"), seen)
+                    stops += next_stops(output, inverted ^ master.startswith(("INV", "CKINV")), seen)
         return stops
 
     # Spare flops stay off the chains until an ECO uses them.

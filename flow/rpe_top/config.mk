@@ -67,7 +67,8 @@ export CLOCK_GATE_TEST_PORT = scan_en
 export SCAN_CHAIN_CLOCKS = clk 3 hclk 1
 export SCAN_FIRST_CHAIN = 16
 # Chains 0 to 15 run through the partitions. Their lengths come from the partition's
-# chain report, and each takes a share of the top's clk flops ahead of its partition pin.
+# chain report, and each takes a share of the top's clk flops behind its partition's
+# scan_out pin, which leaves the partitions' scan_in pins on their ports as in the RTL.
 export SCAN_BLOCK_CHAINS = $(PART_SCAN_CHAINS)
 export SCAN_BLOCK_CLOCK_PIN = clk
 export SCAN_BAND = 10.8

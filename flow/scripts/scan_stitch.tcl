@@ -119,10 +119,11 @@ proc output_net {block inst} {
 }
 
 # SHARED CHAINS
-# A scan_in port wired to a partition's scan_in pin starts a chain through that
+# A scan_out port wired to a partition's scan_out pin ends a chain through that
 # partition. With SCAN_BLOCK_CHAINS naming the partition's chain report, the top's flops
-# of the partition's clock are spread over its own chains and these, ahead of the
-# partition's pin, so that every chain of a clock comes out about equally long.
+# of the partition's clock are spread over its own chains and these, behind the
+# partition's pin, so that every chain of a clock comes out about equally long. The
+# partition's scan_in pins keep their ports, as in the RTL.
 set block_lengths {}
 if {[info exists ::env(SCAN_BLOCK_CHAINS)] && $::env(SCAN_BLOCK_CHAINS) ne ""} {
     set handle [open $::env(SCAN_BLOCK_CHAINS)]
@@ -138,13 +139,13 @@ if {[info exists ::env(SCAN_BLOCK_CHAINS)] && $::env(SCAN_BLOCK_CHAINS) ne ""} {
 }
 set shared {}
 foreach port [$block getBTerms] {
-    if {![regexp "^$::env(SCAN_IN_PORT)\\\[(\\d+)\\\]\$" [$port getName] -> index]} continue
+    if {![regexp "^$::env(SCAN_OUT_PORT)\\\[(\\d+)\\\]\$" [$port getName] -> index]} continue
     set net [$port getNet]
     if {$net eq "NULL"} continue
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
         if {![[$inst getMaster] isBlock]} continue
-        if {![regexp "^$::env(SCAN_IN_PORT)\\\[(\\d+)\\\]\$" [[$pin getMTerm] getName] -> inner]} continue
+        if {![regexp "^$::env(SCAN_OUT_PORT)\\\[(\\d+)\\\]\$" [[$pin getMTerm] getName] -> inner]} continue
         if {![dict size $block_lengths]} {
             error "Chain $index runs through [$inst getName], but SCAN_BLOCK_CHAINS is not given"
         }
@@ -197,15 +198,22 @@ dict for {clock chains} $groups {
   foreach entry $through {
     lassign $entry index block_pin length
     set segment [expr {min(max(0, $mean - $length), $count - $next)}]
-    set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$index\]"]
-    set previous [$in_port getNet]
+    set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$index\]"]
     set partition [[$block_pin getInst] getName]
-    puts $report "chain $index on '$clock' [expr {$segment + $length}] flops from [$in_port getName]:\
-        $segment of the top, then $length in $partition from [[$block_pin getMTerm] getName]"
+    puts $report "chain $index on '$clock' [expr {$length + $segment}] flops to [$out_port getName]:\
+        $length in $partition to [[$block_pin getMTerm] getName], then $segment of the top"
     if {$segment} {
+        # The partition's pin gets a net of its own, and the port's net goes with the port.
+        set port_net [$block_pin getNet]
+        set tail [odb::dbNet_create $block "${partition}_scan_out_$index"]
         $block_pin disconnect
-        set previous [stitch $block [lrange $flops $next [expr {$next + $segment - 1}]] $previous]
-        $block_pin connect $previous
+        $block_pin connect $tail
+        $out_port disconnect
+        set previous [stitch $block [lrange $flops $next [expr {$next + $segment - 1}]] $tail]
+        $out_port connect $previous
+        if {![llength [$port_net getITerms]] && ![llength [$port_net getBTerms]]} {
+            odb::dbNet_destroy $port_net
+        }
         incr next $segment
     }
   }
