@@ -248,6 +248,6 @@ TOP_TRACKS_LAYERS := M2 M3 M4 M5
 
 $(TOP_FINAL)/spare_tracks.txt: $(TOP_BUILD)/final.hash flow/scripts/spare_tracks.tcl | $(TOP_FINAL)/rpe_top.gds
 	TRACKS_LEFS='$(KIT_LEFS) $(TOP_PART_LEF)' TRACKS_DEF=$(TOP_FINAL)/rpe_top.def TRACKS_CELL=$(TOP_TRACKS_CELL) \
-		TRACKS_LAYERS='$(TOP_TRACKS_LAYERS)' TRACKS_OUT=$@ openroad -exit -no_splash flow/scripts/spare_tracks.tcl \
+		TRACKS_LAYERS='$(TOP_TRACKS_LAYERS)' TRACKS_OUT=$@ $(PNR_EXE) -exit -no_splash flow/scripts/spare_tracks.tcl \
 		> $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	cat $@
