@@ -3,9 +3,11 @@ Gouda-RPE partition budgets
 
 Each of the four ``rpe_part`` instances is closed on its own against the
 budgets below, and the top is closed against the partition's timing views.
-The measured figures are from the final partition (commit 09486e3). They
-come from its sign-off in run record r10, SIGNOFF PASS, unless the row
-names run record r09, the analyses of the routed design.
+The measured figures are from the partition of release 1.1 (commit
+5a6c87e) and its sign-off in run record r12, SIGNOFF PASS, unless a row
+names another run. The port table keeps the figures of release 1.0 (run
+record r10), and its columns of slack were not measured again for
+release 1.1. The flat timing below covers the same paths.
 
 Ports
 -----
@@ -58,11 +60,12 @@ within 12.6 ps of their mean clock arrival at SS, against the sign-off
 limit of 42.1 ps.
 
 The flat timing of both levels checks the budgets from both sides at
-once. Over every path across a partition pin it gives +102.3 ps of setup
-and +63.2 ps of hold at worst (run record r10). From the down station to a
-partition's input register the worst setup slack is +242.6 ps at SS and
-the worst hold slack +93.2 ps at FF, and from a partition's output
-register to the up station +444.0 ps and +63.7 ps (run record r09). The
+once. Over every path across a partition pin it gives +130.8 ps of setup
+and +27.8 ps of hold at worst in the functional mode (run record r12).
+From the down station to a partition's input register the worst setup
+slack is +130.8 ps at SS and the worst hold slack +107.7 ps at FF, and
+from a partition's output register to the up station +429.0 ps and
++41.1 ps (run record r12). The
 crossings are listed in *Gouda-RPE bus plan*.
 
 Clock
@@ -76,24 +79,26 @@ Clock
      - measured
    * - insertion from the ``clk`` pin, mean at SS
      - under 200 ps
-     - 166.9 ps (122.5 ps at TT, 98.3 ps at FF)
+     - 165.3 ps (122.3 ps at TT, 98.9 ps at FF)
    * - insertion in the flat timing, from the tree's root buffer, mean at SS
      - under 200 ps
-     - 154.9 ps, SRAMs 143.7 ps (run record r09)
+     - 156.6 ps, SRAMs 120.0 ps
    * - skew at SS
      - within the setup margin
-     - 23.5 ps, with the worst setup slack +29.4 ps
+     - 21.5 ps, with the worst setup slack +34.7 ps
    * - skew at the port registers, SS
      - 5% of the period (42.1 ps)
-     - 12.6 ps
+     - 10.1 ps
    * - clock-pin slew at TT
      - 60 ps
-     - 34.5 ps
+     - 35.4 ps
 
 The partition's Liberty views carry this insertion inside their arcs, so
 the top's tree balances its own spine registers against the partitions'
 pins plus the insertion inside. In the flat timing the partition pins see
-226.6 ps at SS and the spine registers 387.1 ps (run record r09).
+233.4 ps at SS and the spine registers 408.5 ps. The SRAMs are clocked
+from two buffer levels above the register leaves, about 20 ps ahead of
+release 1.0, against the 50 ps of hold on their inputs.
 
 Power and IR drop
 -----------------
@@ -110,19 +115,19 @@ taken at 1.4 mW.
      - measured
    * - static drop in the partition, VDD
      - 1.0%
-     - 0.197% (1.38 mV)
+     - 0.168% (1.17 mV)
    * - static drop in the partition, VSS
      - 1.0%
-     - 0.183% (1.28 mV)
+     - 0.151% (1.06 mV)
    * - partition and top together, worst rail
      - 2.5%
-     - 1.183% on VDD (run record r09)
+     - 1.155% on VDD
    * - power of the workload, SRAMs included
      - none set
-     - 27.24 mW, of which 22.85 mW in the eight SRAMs
+     - 27.28 mW, of which 22.85 mW in the eight SRAMs
 
 The worst point of the partition's drop is at an SRAM clock buffer in
-the channel, at (21.384, 143.37).
+the channel, at (21.654, 93.69).
 
 Area and pins
 -------------
@@ -139,13 +144,14 @@ Area and pins
        of die against the sign-off goal of 15,800 to 17,600 um²
    * - utilization
      - 53% at the start
-     - 54.5% at the floorplan, 55.7% as routed (run record r09)
+     - 54.5% at the floorplan, 55.8% as routed
    * - cells
      - 44,000 at most (sign-off ceiling, twice the estimate)
-     - 15,022 logic cells synthesized, 17,087 placed (run record r09)
+     - 15,022 logic cells synthesized, 17,097 placed, of them 176 spare
+       cells and ties
    * - SLVT share
      - at most 32% of cells
-     - 5.5% (run record r09)
+     - 4.3%
    * - signal pins
      - middle third of the east edge, on M4
      - 99 signal pins and ``clk``, all on M4 at the east edge, between

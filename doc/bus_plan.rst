@@ -14,19 +14,21 @@ The specification's limit is at most 4 cycles from the top's launch register
 to every partition's input register, and from every partition's output
 register to the gather register, with equal counts for all four placements.
 
-The figures below are from the final routed design, the partition of commit
-09486e3 and the top of commit 50d53ba, timed flat over both levels with
-the parasitics of their sign-off (run records r09 and r10).
+The figures below are from the routed design of release 1.1, timed flat
+over both levels with the parasitics of their sign-off (run record r12).
 
 Crossings
 ---------
 
 The trunks run north-south in the spine and the branches east-west to the
-partition pins. The plan put the broadcast trunk on M7, the return trunk
-on M5 and the branches on M4 and M6 (*Gouda-RPE specification*, section
-*Top*). The router was free to choose, and spread every trunk over the
-three north-south layers. The routed columns give the share of each
-crossing's wire length on a layer of that direction (run record r09).
+partition pins. The plan puts the broadcast trunk on M7, the return trunk
+on M5 and the branches on M6 and M4 (*Gouda-RPE specification*, section
+*Top*). The layout holds every broadcast and return net that spans 30 um
+or more to those layers, M6 and M7 for the broadcast and M4 and M5 for
+the return, and the placement repair estimates them there. Shorter nets,
+such as the last stretch from the up station into the gather, are left to
+the router. The routed columns give the share of each crossing's wire
+length on the layers of that direction.
 
 .. list-table::
    :header-rows: 1
@@ -44,48 +46,48 @@ crossing's wire length on a layer of that direction (run record r09).
      - ``u_station_down``
      - input register in ``part_ports``
      - 52
-     - M5 44%, M7 30%, M3 26% before the station; M5 46%, M3 29%, M7 25%
-       after it
-     - M4 56%, M6 26%, M2 18%
+     - M7 57%, M5 30%, M3 13% before the station; M7 99% after it
+     - M6 93%, M2 4%, M4 3%
      - 2
    * - broadcast to the south pair (P2, P3)
      - as above
      - ``u_station_down``
      - input register in ``part_ports``
      - 52
-     - as above before the station; M5 46%, M3 31%, M7 22% after it
-     - M4 47%, M6 32%, M2 20%
+     - as above before the station; M7 99% after it
+     - M6 93%, M2 4%, M4 3%
      - 2
    * - return from the north pair
      - output register in ``part_ports``
      - ``u_station_up``
      - gather register in ``top_gather``
      - 35 (P0), 32 (P1)
-     - M5 48%, M3 26 to 27%, M7 25 to 27%
-     - M4 75 to 80%, M6 10 to 16%
+     - M5 100% to the station; after it M5 82% (P0), M3 67% (P1)
+     - M4 100%
      - 2
    * - return from the south pair
      - output register in ``part_ports``
      - ``u_station_up``
      - gather register in ``top_gather``
      - 32 each
-     - M5 49%, M3 31 to 34%, M7 17 to 20%
-     - M4 75 to 79%, M6 14 to 16%
+     - M5 100% to the station; after it M3 65% (P2), M5 45% (P3)
+     - M4 100%
      - 2
    * - credit return
      - FIFO pop in ``top_gather``
      - ``u_station_credit``
      - credit counter in ``top_input``
      - 1
-     - M5, M3 before the station; M7 61% after it
+     - M5 45%, M7 31% before the station; M7 70% after it
      -
      - 1 station
 
 The branch columns of the broadcast hold the east-west share of the
 segment from the station to the partition, and those of the return the
-segment from the partition to the station. The south of the centre is
-crossed by the return trunk of all four lanes, whose north-south runs lie
-on M5 for 43% to 53% of their length. Both directions have 2 cycles
+segment from the partition to the station. The trunk from the up station
+into the gather is short for the lanes of P1 to P3, 348 to 686 um of wire
+in all, so most of its nets span under 30 um and take the lower layers.
+Both directions have 2 cycles
 against the limit of 4, so one more station can be added on each path if
 a stretch needs it. It must then be added for all four placements.
 
@@ -102,7 +104,7 @@ disagree or when the bits of one crossing disagree. Its self-test
 (``--self-test``) bypasses the down station for one placement in a copy of
 the netlist, and the check must then fail.
 
-On the routed netlists of both levels it passed (run record r09).
+On the routed netlists of both levels it passed (run records r12 and r13).
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +163,8 @@ Each crossing is timed as two segments, register to station and station
 to register, flat over both levels with the sign-off parasitics and the
 functional constraints, scan inputs left out. Slack is the worst over the
 segment's endpoints, in ps. Wire length is the routed length of the top's
-nets on each endpoint's worst setup path at SS, vias left out (run record
-r09).
+nets on each endpoint's worst setup path at SS, vias left out
+(``make analyses`` on the routed design of run record r12).
 
 .. list-table::
    :header-rows: 1
@@ -176,112 +178,111 @@ r09).
      - wire (um)
    * - launch registers to ``u_station_down``
      - 52
-     - +255.3
-     - +523.6
-     - +135.4
-     - +77.1
-     - 8,485
+     - +284.8
+     - +567.3
+     - +97.8
+     - +43.1
+     - 8,254
    * - ``u_station_down`` to u_part0, u_part1
      - 49
-     - +242.6
-     - +553.7
-     - +227.0
-     - +93.2
-     - 6,670, 6,704
+     - +186.4
+     - +539.1
+     - +272.3
+     - +107.7
+     - 9,135, shared
    * - ``u_station_down`` to u_part2, u_part3
      - 49
-     - +245.7
-     - +556.6
-     - +241.8
-     - +94.5
-     - 6,822 each
+     - +130.8
+     - +506.8
+     - +279.5
+     - +112.1
+     - 9,417, shared
    * - u_part0 to ``u_station_up``
      - 35
-     - +476.3
-     - +637.4
-     - +98.9
-     - +63.7
-     - 3,009
+     - +483.3
+     - +641.8
+     - +76.9
+     - +47.5
+     - 3,048
    * - u_part1 to ``u_station_up``
      - 32
-     - +444.0
-     - +616.8
-     - +97.8
-     - +63.7
-     - 2,828
+     - +470.5
+     - +639.0
+     - +91.0
+     - +51.0
+     - 2,803
    * - u_part2 to ``u_station_up``
      - 32
-     - +476.0
-     - +630.4
-     - +116.8
-     - +74.7
-     - 2,778
+     - +429.0
+     - +621.2
+     - +67.6
+     - +41.1
+     - 2,819
    * - u_part3 to ``u_station_up``
      - 32
-     - +463.8
-     - +626.1
-     - +128.4
-     - +76.6
-     - 2,793
+     - +460.8
+     - +637.3
+     - +90.9
+     - +49.7
+     - 2,813
    * - ``u_station_up`` to the gather, lane of u_part0
      - 59
-     - +251.0
-     - +542.1
-     - +76.0
-     - +27.0
-     - 2,090
+     - +356.1
+     - +587.4
+     - +61.7
+     - +20.1
+     - 2,044
    * - ``u_station_up`` to the gather, lane of u_part1
      - 32
-     - +511.5
-     - +674.2
-     - +73.7
-     - +25.4
-     - 940
+     - +563.1
+     - +706.0
+     - +70.3
+     - +25.9
+     - 384
    * - ``u_station_up`` to the gather, lane of u_part2
      - 32
-     - +523.2
-     - +677.3
-     - +61.5
-     - +22.1
-     - 746
+     - +571.5
+     - +707.8
+     - +72.4
+     - +26.9
+     - 348
    * - ``u_station_up`` to the gather, lane of u_part3
      - 32
-     - +518.7
-     - +679.1
-     - +66.0
-     - +23.2
-     - 750
+     - +496.1
+     - +674.1
+     - +65.0
+     - +24.3
+     - 686
    * - credit, pop to ``u_station_credit``
      - 1
-     - +271.2
-     - +531.5
-     - +114.7
-     - +52.8
-     - 193
+     - +347.1
+     - +572.5
+     - +185.4
+     - +86.9
+     - 53, and 213 shared
    * - credit, station to counter
      - 12
-     - +93.0
-     - +456.3
-     - +123.5
-     - +50.5
-     - 203
+     - +160.3
+     - +468.2
+     - +117.2
+     - +61.6
+     - 196
 
-The rows of a pair give the worse of the two placements. The branch nets
-of the broadcast serve both placements of a pair, so their length is
+The rows of a pair give the worse of the two placements. The broadcast
+nets after the station serve all four placements, so their length is
 shared. The lane of u_part0 also carries the valid and the marks, and its
 59 ends include the enables of the gather's clock gates.
 
 Every crossing meets setup and hold at both corners. The least setup
-margin is on the credit return into the counter (+93.0 ps at SS) and the
-least hold margin on the short return trunk into the gather registers
-(+22.1 ps at FF).
+margin is on the broadcast into the south pair (+130.8 ps at SS) and the
+least hold margin on the return trunk into the gather registers
+(+20.1 ps at FF).
 
 In the routed top the 52 down and 131 up station registers sit in the
 spine between y = 205.5 and 210.1 um, about the die centre at
-y = 207.4 um. The launch registers lie between y = 284 and 397 um and the
-gather registers between y = 132 and 261 um, since placement pulls them
-toward their logic (run record r09). The trunks are longer for it, but
-every segment keeps over 90 ps of setup margin at SS.
+y = 207.4 um. The launch registers lie between y = 284 and 396 um and the
+gather registers between y = 125 and 242 um, since placement pulls them
+toward their logic.
 
 Track use
 ---------
@@ -321,7 +322,7 @@ figures by 9 wires south of the centre, as listed above.
 The counts below are taken from the global route guides of the final top,
 not from its routed wires. They give the nets that cross a horizontal cut
 of the spine on each north-south layer, against the tracks that the spine
-holds on that layer (run record r09). A guide is one routing cell wide, so
+holds on that layer (run record r12). A guide is one routing cell wide, so
 a net that runs just beside the spine can be counted. The routed wires
 across the cuts were not counted.
 
@@ -333,31 +334,31 @@ across the cuts were not counted.
      - M5 nets / tracks
      - M7 nets / tracks
    * - north edge to north pins (364.0 um)
-     - 148 / 612 (24%)
-     - 80 / 459 (17%)
-     - 54 / 345 (16%)
+     - 131 / 612 (21%)
+     - 82 / 459 (18%)
+     - 57 / 345 (17%)
    * - north pins to centre (260.6 um)
-     - 157 / 612 (26%)
-     - 113 / 459 (25%)
-     - 78 / 345 (23%)
+     - 87 / 612 (14%)
+     - 90 / 459 (20%)
+     - 88 / 345 (26%)
    * - centre to south pins (155.2 um)
-     - 194 / 612 (32%)
-     - 147 / 459 (32%)
-     - 130 / 345 (38%)
+     - 209 / 612 (34%)
+     - 161 / 459 (35%)
+     - 140 / 345 (41%)
    * - south pins to south edge (51.3 um)
-     - 172 / 612 (28%)
-     - 106 / 459 (23%)
-     - 101 / 345 (29%)
+     - 131 / 612 (21%)
+     - 124 / 459 (27%)
+     - 95 / 345 (28%)
 
-The busiest stretch, from the centre to the south pins, uses 38% of M7 and
-32% of M3 and M5.
+The busiest stretch, from the centre to the south pins, uses 41% of M7,
+35% of M5 and 34% of M3.
 
 Feedthroughs
 ------------
 
 No feedthrough is used. A feedthrough would have to be built into the
 hardened partition and carried by all four placements, and the spine does
-not need one: no stretch uses more than 38% of a layer's tracks, against
+not need one: no stretch uses more than 41% of a layer's tracks, against
 the plan's ceiling of 60%. For the same reason the spine does not need
 the reserve of M6 and M7 over the partitions, which stop at M5. Whether
 the router ran some crossing wires over the partitions anyway was not

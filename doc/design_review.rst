@@ -8,8 +8,9 @@ changes, recomputed its budgets, and reported the faults they could show.
 Rows 1 to 13 are their findings. Rows 14 to 18 came from a second reading
 of the plan, and each is settled in *Gouda-RPE specification* in the
 section named. Rows 19 to 25 came from a review of the first full pass
-(documents, constraints, flow scripts, run records and pictures). The plan
-was changed as the table says.
+(documents, constraints, flow scripts, run records and pictures), and rows
+26 to 28 from a review of release 1.0 with one clean-checkout sign-off. The
+plan was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
 count on its edge, the read-modify-write path at SS or the two cycles of
@@ -303,6 +304,42 @@ fail from the plan's numbers.
      - Run once with an empty build folder on the release commit.
      - Wall time, verdicts and figures in the run record.
      - run record r11
+   * - 26
+     - The top synthesizes to 13,919 cells and places 19,264, so layout
+       adds 5,345 while the top's own cells fill a third of the core outside
+       the partitions.
+     - medium
+     - The added cells were broken down by net class and stage. 2,566 of
+       them were the router's crosstalk repair on every net into or over a
+       partition, which no limit asks for, and it is turned off. The spine
+       trunks keep to the bus plan's layers, and the repair estimates them
+       there. Layout now adds 2,438 cells at the top and 1,894 in the
+       partition, whose SRAMs are clocked one level earlier (section
+       *Top*).
+     - ``flow/scripts/added_by_class.py`` on each stage's DEF, before and
+       after; sign-off placed cells.
+     - run record r12
+   * - 27
+     - Neither level has spare cells, so a fix after tape-out needs new
+       base layers.
+     - medium
+     - 160 spare cells in 16 clusters at each level, inputs tied, outputs
+       open, kept by layout, with clusters beside the AHB-Lite slave, the
+       counters and the output stage (section *Spare cells*).
+     - Spare count in every stage report, free tracks over one spare on
+       M2 to M5, sign-off structure and equivalence.
+     - run record r12
+   * - 28
+     - The top's three ``clk`` chains hold 1,949 flops each against a mean
+       of 1,090 over all 19 ``clk`` chains, so a pattern takes nearly twice
+       the shift cycles it needs.
+     - medium
+     - The top's ``clk`` flops are spread over all 19 chains, a share ahead
+       of each partition chain, in the same clock order. The longest chain
+       is 1,093 flops, 0.2% over the mean.
+     - Shift check on the routed netlists, which fails a chain more than
+       10% over its clock's mean; flat shift timing.
+     - run record r12
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section

@@ -56,12 +56,13 @@ commit. ``make release-manifest`` copies the manifest to
   refers to the clock pin of the register nearest the mean clock arrival,
   so the files need no script beside them.
 * The GDS is written without timestamps. Two layouts of the same inputs
-  at six threads (run records r10 and r11) gave byte-identical GDS, DEF,
-  routed netlists, LEF and Liberty views at both levels. The sign-off's
-  SPEF differed only in its date line, so the parasitics change their
-  checksums with every sign-off. The constraint and netlist files that
-  ``make handoff`` writes from these were built once, in r11, and not
-  compared.
+  at six threads gave byte-identical GDS, DEF, routed netlists, LEF and
+  Liberty views at both levels, in run records r10 and r11 for release 1.0
+  and again in r12 and r13 for release 1.1. The sign-off's SPEF differed
+  only in its date line, so the parasitics change their checksums with
+  every sign-off. The constraint and netlist files that ``make handoff``
+  writes from these were built once for each release, in r11 and r13, and
+  not compared.
 
 The partition's Liberty views leave out the 5% derates and the source
 latency of its clock pin, so the level above applies them once. Timing
@@ -123,7 +124,7 @@ from the mean clock arrival at each group's registers. The parent's tree
 must therefore balance its own registers on these interfaces against the
 insertion below, which is the mean of the early and late arrival under
 the 5% derates, in the flat timing of both levels with the sign-off
-parasitics (run record r09).
+parasitics (``make analyses`` on the routed design of run record r12).
 
 .. list-table::
    :header-rows: 1
@@ -135,37 +136,44 @@ parasitics (run record r09).
      - FF mean
    * - ``src_*`` registers, 97
      - ``clk``
-     - 387.9 ps (386.0 to 398.8)
-     - 291.5 ps
-     - 235.4 ps
+     - 400.8 ps (398.8 to 407.0)
+     - 298.4 ps
+     - 239.3 ps
    * - ``out_*`` registers, 258
      - ``clk``
-     - 388.3 ps (383.9 to 397.9)
-     - 286.5 ps
-     - 229.2 ps
+     - 413.2 ps (407.7 to 425.5)
+     - 312.1 ps
+     - 254.2 ps
    * - partition ``clk`` pins, 4
      - ``clk``
-     - 226.6 ps (225.1 to 228.8)
-     - 172.8 ps
-     - 142.5 ps
-   * - registers and SRAMs inside a partition, 3,726
+     - 233.4 ps (228.8 to 237.0)
+     - 178.9 ps
+     - 147.8 ps
+   * - registers and SRAMs inside a partition, 3,742
      - its ``clk`` pin
-     - 154.9 ps (125.9 to 167.5)
-     - 114.7 ps
-     - 92.5 ps
-   * - spine, gather and counters, 5,229
+     - 156.6 ps (110.5 to 167.2)
+     - 116.8 ps
+     - 94.7 ps
+   * - SRAMs inside a partition, 8
+     - its ``clk`` pin
+     - 120.0 ps (110.5 to 124.9)
+     - 89.4 ps
+     - 72.3 ps
+   * - spine, gather and counters, 5,244
      - ``clk``
-     - 387.1 ps (379.7 to 398.9)
-     - 286.2 ps
-     - 229.6 ps
-   * - ``hclk`` registers, 335
+     - 408.5 ps (396.5 to 425.9)
+     - 305.0 ps
+     - 246.4 ps
+   * - ``hclk`` registers, 336
      - ``hclk``
-     - 158.1 ps (156.4 to 161.3)
-     - 111.7 ps
-     - 86.3 ps
+     - 167.7 ps (164.9 to 170.5)
+     - 117.4 ps
+     - 89.4 ps
 
-Every ``clk`` sink of the engine sees 350.0 to 403.8 ps at SS, the
-partitions' SRAMs being the earliest.
+Every ``clk`` sink of the engine sees 339.3 to 425.9 ps at SS, the
+partitions' SRAMs being the earliest. The partition rows are those of
+u_part0, and the other three placements lie within 1 ps of them. The
+spare flops are among the ``clk`` and ``hclk`` sinks.
 
 Resets
 ------
@@ -210,19 +218,19 @@ middle, which take every M5 supply strap of the partition up to M9, as
 
 The parent must supply both nets to every M9 strap. Sign-off took the
 supply as ideal at all 34 straps of each net and found a static drop of
-0.986% on VDD and 0.975% on VSS in the top (run record r10). With the
-partition's own 0.197% and 0.183% the sums are 1.183% and 1.158% of the
-2.5% that the specification allows the engine (run record r09). The
-engine drew 112.86 mW on the sustained workload at TT, 108.97 mW of it in
-the four partitions (run record r10). These figures take the M9 straps
+0.987% on VDD and 0.977% on VSS in the top. With the partition's own
+0.168% and 0.151% the sums are 1.155% and 1.128% of the 2.5% that the
+specification allows the engine. The engine drew 112.83 mW on the
+sustained workload at TT, 109.14 mW of it in the four partitions (run
+record r12). These figures take the M9 straps
 as ideal supplies, so the drop in the parent's grid and bumps comes on top
 of them. The bump pattern planned in the specification has not been
 judged.
 
 With the source idle, the engine stops the root clock gates once its
 pipelines are empty, and opens them again on the next pixel or register
-request. The standard cells then draw 0.601 mW at TT, against 54.832 mW
-at full load (run record r10).
+request. The standard cells then draw 0.610 mW at TT, against 54.856 mW
+at full load (run record r12).
 
 The SRAM views are typical only, so every power, drop and timing figure
 that involves them is an estimate.
@@ -238,32 +246,345 @@ the reset synchronizers, so ``rst_n`` reaches every flop from its pin, and
 ``scan_in`` and ``scan_out`` pin.
 
 The 20 chains run from ``scan_in[n]`` to ``scan_out[n]`` on the east edge.
-Their lengths were read from the routed netlists (run record r09).
+Chains 0 to 15 each pass through one chain of a partition, and a share of
+the top's ``clk`` flops follows the partition's ``scan_out`` pin, so
+that every ``clk`` chain is about as long as the mean. The ``hclk`` chain
+stays apart. The lengths were read from the routed netlists by the shift
+check (run record r12).
 
 .. list-table::
    :header-rows: 1
 
    * - chains
-     - where
      - clock
+     - top flops
+     - partition flops
      - flops each
-   * - 0 to 15
-     - partition ``k`` holds chains 4k to 4k + 3
+   * - 0 to 15, through partition ``k`` for chains 4k to 4k + 3
      - ``clk``
+     - 161 (even chains), 160 (odd chains)
      - 929 (even chains), 930 (odd chains)
+     - 1,090
    * - 16 to 18
-     - top
      - ``clk``
-     - 1,949
+     - 1,093
+     -
+     - 1,093
    * - 19
-     - top
      - ``hclk``
      - 332
+     -
+     - 332
 
-The longest chain sets a load at 1,949 shift cycles, 19.5 us at 100 MHz.
-The chains use the kit's scan flop, whose output is inverted, so a chain
-inverts once for each of its flops. The chains of 929 and 1,949 flops
-therefore deliver their data inverted.
+The 19 ``clk`` chains hold 20,719 flops, 1,090.5 on average, and the
+longest is 0.2% over that mean. A pattern therefore takes 1,093 shift
+cycles, the unload of one pattern overlapping the load of the next, and a
+capture cycle, which is 10.9 us at 100 MHz (19.5 us with the 1,949-flop
+chains of release 1.0). The chains use the kit's scan flop, whose output
+is inverted, so a chain inverts once for each of its flops. Chains 16 to
+18 therefore deliver their data inverted, and the others true.
+
+The spare flops (section *Spare cells*) are on no chain.
+
+Spare cells
+-----------
+
+Both levels carry spare gates in the base layers, so that a fix after
+tape-out can be made in metal alone. ``flow/scripts/spare_cells.tcl`` adds
+them after global placement, about 1% of the level's cells rounded up to
+whole clusters, and the detailed placement legalizes them with the other
+cells. A cluster holds ten spare cells and one tie cell, named
+``spare_CLUSTER_KIND`` (for example ``spare_ahb_nand2``). In the top
+netlist the spares of a partition are ``u_partN/spare_...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - ``rpe_part``, each copy
+     - ``rpe_top``
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 32
+     - 32
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 32
+     - 32
+   * - ``INVx2_ASAP7_75t_R``
+     - 1
+     - 16
+     - 16
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 16
+     - 16
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 16
+     - 16
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 16
+     - 16
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 16
+     - 16
+   * - ``SDFHx1_ASAP7_75t_L`` (scan flop)
+     - 1
+     - 16
+     - 16
+   * - spare cells
+     - 10
+     - 160
+     - 160
+   * - ``TIELOx1_ASAP7_75t_R`` (tie)
+     - 1
+     - 16
+     - 16
+
+The kit has no two-input multiplexer, so the XOR gate takes its place.
+The engine holds 800 spare cells, 640 of them in the four partitions (run
+record r12).
+
+* Every gate input is tied to the cluster's tie cell (net
+  ``spare_CLUSTER_low``) and every output is open. Gates and ties are
+  dont_touch, so repair never sizes or removes them.
+* The flop has D, SI and SE tied low. It is on no scan chain and its QN is
+  1 from the first clock edge in every mode. It is not dont_touch, since the
+  clock tree builder connects its clock pin. An ECO that uses it
+  reconnects D and QN, and SI and SE if it is to join a chain.
+* At the top the flops hang on the spine's root gate
+  (``u_gate_spine.u_icg/GCLK``), so they stop in idle with the gather and
+  counter registers around them. The cluster beside the AHB-Lite slave is
+  on ``hclk``.
+
+The clusters share the rows that cells may use in equal parts. In the
+partition these are the channel between the SRAM columns and the rows east
+of the color column, outside the keep-outs at the mouths of the SRAM gaps.
+At the top they are the spine, outside the middle channel, and one more
+cluster stands beside each of ``u_ahb``, ``u_counters`` and ``u_output``,
+where software-visible changes land. No place that a cell can take is
+farther than 26.0 um from a cluster in the partition, or 19.3 um at the
+top. The tables give each cluster's lower left corner at insertion, in
+the level's own coordinates (the partition drawn with its ports on the
+east edge). Legalization moves a cell by a few um at most, and a cluster
+spans about 4 um and one or two rows. The placed pictures outline every
+cluster.
+
+.. list-table:: ``rpe_top``
+   :header-rows: 1
+
+   * - cluster
+     - x (um)
+     - y (um)
+     - placed
+     - flop clock
+   * - ``spare_05``
+     - 93.9
+     - 397.4
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_ahb``
+     - 93.9
+     - 373.7
+     - beside ``u_ahb``
+     - ``hclk``
+   * - ``spare_09``
+     - 93.9
+     - 349.9
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_counters``
+     - 96.0
+     - 326.2
+     - beside ``u_counters``
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_12``
+     - 93.9
+     - 302.4
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_04``
+     - 93.9
+     - 280.8
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_02``
+     - 93.9
+     - 259.2
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_11``
+     - 93.9
+     - 239.8
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_07``
+     - 93.9
+     - 222.5
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_00``
+     - 93.9
+     - 187.9
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_10``
+     - 93.9
+     - 162.0
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_06``
+     - 93.9
+     - 136.1
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_01``
+     - 93.9
+     - 105.8
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_03``
+     - 93.9
+     - 71.3
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_output``
+     - 96.0
+     - 36.7
+     - beside ``u_output``
+     - ``u_gate_spine.u_icg/GCLK``
+   * - ``spare_08``
+     - 93.9
+     - 13.0
+     - spread along the spine
+     - ``u_gate_spine.u_icg/GCLK``
+
+.. list-table:: ``rpe_part``
+   :header-rows: 1
+
+   * - cluster
+     - x (um)
+     - y (um)
+     - placed
+     - flop clock
+   * - ``spare_02``
+     - 28.5
+     - 189.0
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_09``
+     - 66.8
+     - 184.7
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_15``
+     - 28.5
+     - 167.4
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_03``
+     - 69.0
+     - 160.9
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_06``
+     - 24.8
+     - 145.8
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_10``
+     - 69.0
+     - 132.8
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_13``
+     - 28.5
+     - 122.0
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_00``
+     - 69.0
+     - 104.8
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_07``
+     - 24.8
+     - 98.3
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_14``
+     - 28.5
+     - 74.5
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_11``
+     - 66.8
+     - 72.4
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_05``
+     - 24.1
+     - 52.9
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_04``
+     - 69.0
+     - 42.1
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_12``
+     - 28.5
+     - 33.5
+     - spread, channel between the SRAM columns
+     - ``clk``
+   * - ``spare_08``
+     - 66.8
+     - 14.0
+     - spread, east of the color column
+     - ``clk``
+   * - ``spare_01``
+     - 28.5
+     - 11.9
+     - spread, channel between the SRAM columns
+     - ``clk``
+
+An ECO reaches a spare from M2 up. ``make top-final`` counts the tracks
+over ``spare_ahb_nand2`` in the routed top that no wire, via, pin, supply
+or obstruction comes within half a pitch of
+(``build/rpe_top/final/spare_tracks.txt``, run record r12).
+
+.. list-table:: Tracks over ``spare_ahb_nand2`` (91.96, 373.41 um)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - tracks over the cell
+     - used
+     - free
+   * - M2
+     - horizontal
+     - 8
+     - 3
+     - 5
+   * - M3
+     - vertical
+     - 9
+     - 0
+     - 9
+   * - M4
+     - horizontal
+     - 5
+     - 0
+     - 5
+   * - M5
+     - vertical
+     - 7
+     - 1
+     - 6
 
 Known limitations
 -----------------

@@ -497,10 +497,13 @@ The engine was planned at about 99,000 placed cells, about 22,000 in each
 partition and 11,000 at the top, with TAPS = 2, and TAPS was to be set
 within 2 to 4 to bring the count nearest that figure. TAPS = 3 is the
 largest value that holds full throughput (section *Fetch*), so it is the
-built value. With it each partition places 17,087 cells and the top
-19,264, 87,612 in all (run record r10), about 11% under the plan. The
-planned size is corrected to about 88,000 placed cells, the built figure.
-No logic is added to reach a size and no function is cut.
+built value. With it each partition placed 17,087 cells and the top
+19,264 in release 1.0, 87,612 in all (run record r10), about 11% under the
+plan. The planned size is corrected to about 88,000 placed cells, the
+built figure. No logic is added to reach a size and no function is cut.
+Release 1.1 places fewer repair cells and adds spare cells at both levels
+(sections *Top* and *Spare cells*), and its placed counts are in the run
+record r12.
 
 Cell area
 ~~~~~~~~~
@@ -677,6 +680,12 @@ LEF.
 M5 sets the width at 16.8 + 4.0 = 20.8 um, and we draw 22 um. That gives
 375 M5 tracks (56% used at worst) and 281 M7 tracks (42% used). Where a
 stretch still runs short, M6 and M7 over the partitions are the reserve.
+
+Layout keeps the spine's trunks to these layers. Every broadcast net that
+spans 30 um or more runs on M6 and M7 and every such return net on M4 and
+M5, and the placement repair estimates them at those layers' values. The
+router's own repair against crosstalk is off, since no limit asks for it
+and it buffered every net into or over a partition.
 
 The top's own cells sit in the spine and in the north and south strips.
 Its 13,000 placed cells are flop-heavy (about 4,700 scan flops), about
@@ -911,13 +920,28 @@ out of the chains.
 
 The longest chain sets the shift time, about 1,450 cycles or 14.5 us a
 load at 100 MHz (estimate). Chains are stitched by location after a first
-global placement. In the top, each chain runs from the latest clock to the
+global placement. Each chain through a partition also takes a share of the
+top's ``clk`` flops behind the partition's ``scan_out`` pin, so that every
+``clk`` chain of the engine is about as long as the mean, about 1,090
+flops (run record r12). In the top, each chain runs from the latest clock to the
 earliest: flops behind an inferred gate first, then those behind a root
 gate only, then the ungated ones. Within each of these the flops of one
 leaf net are stitched together, and the leaves follow each other by
 location. A link between leaves therefore launches late and captures early
 and needs little hold repair. Stitched by location alone, the top's chains
 took 2,471 hold buffers on scan links in the first full pass (run r08).
+
+Spare cells
+-----------
+
+Each level carries about 1% of its cells as spare gates for a fix in
+metal alone: clusters of two NAND2, two NOR2, an inverter, a buffer, an
+AOI22, an OAI22, an XOR2 and a scan flop, with a tie cell. Their inputs
+are tied low and their outputs left open, and the flops are on no chain.
+The clusters are spread over each level's placeable rows, and at the top
+one more stands beside each of the AHB-Lite slave, the counters and the
+output stage. Where they sit is in *Gouda-RPE integration notes*, section
+*Spare cells*.
 
 ``scan_en`` is buffered as a tree in each partition and in the top, at a
 fanout of about 20 per buffer (three levels for 4,400 loads). It is held
