@@ -1,5 +1,82 @@
-Gouda-RPE release 1.0
-=====================
+Gouda-RPE release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with fewer repair cells at the top, spare cells
+at both levels and balanced scan chains. The RTL, the bench and the cases
+are those of release 1.0, and every 1.0 target holds. The changes and
+their figures are in run record r12, and ``make signoff`` from a clean
+checkout gave the figures of run record r13.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The router's own repair against crosstalk is off at the top. It
+  buffered every net into or over a partition, no limit asks for it, and
+  it took 2,566 buffers at global route and more in placement.
+* The spine's broadcast nets run on M6 and M7 and its return nets on M4
+  and M5, as the bus plan gives them, and the placement repair estimates
+  them at those layers.
+* The partition's SRAMs are clocked from two buffer levels above the
+  register leaves, about 20 ps earlier, which took the hold buffers that
+  fed only SRAM inputs from 315 to 21.
+* Both levels carry 160 spare cells in 16 clusters, with a cluster beside
+  the AHB-Lite slave, the counters and the output stage at the top
+  (*Gouda-RPE integration notes*, section *Spare cells*).
+* Placement repair sees the scan enable nets, whose slew the case
+  analysis of both modes had hidden from it.
+* Each of the 16 scan chains through a partition takes a share of the
+  top's ``clk`` flops behind the partition, so every ``clk`` chain holds
+  about 1,090 flops. The shift check fails a chain more than 10% over its
+  clock's mean.
+* Open items are listed in ``tb/pending``, since the bench is locked with
+  the specification's limits.
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r10)
+     - release 1.1 (r12, r13)
+   * - partition setup at SS, hold at FF (ps)
+     - +29.4, +12.4
+     - +34.7, +11.0
+   * - top setup at SS, hold at FF (ps)
+     - +41.1, +9.8
+     - +67.5, +10.5
+   * - flat timing, worst setup at SS, hold at FF (ps)
+     - +29.4, +9.8
+     - +34.7, +10.5
+   * - cells added by layout, partition and top
+     - 2,060 and 5,345
+     - 1,894 and 2,438
+   * - placed cells, partition and top, spare cells aside
+     - 17,087 and 19,264
+     - 16,921 and 16,357
+   * - spare cells and ties, partition and top
+     - none
+     - 176 and 176
+   * - hold buffers, partition and top (``flow/scripts/added_cells.py`` as
+       it stands, on both final netlists)
+     - 1,201 and 432
+     - 1,029 and 449
+   * - the top's standard cells at TT (mW)
+     - 3.89
+     - 3.69
+   * - longest scan chain on ``clk`` (flops)
+     - 1,949
+     - 1,093
+   * - static IR drop, both levels, worst rail
+     - 1.18%
+     - 1.16%
+   * - idle power against full load
+     - 1.10%
+     - 1.11%
+
+Release 1.0
+-----------
 
 Release 1.0 is the engine at commit d450408, signed off at both levels
 and handed over with the views that ``make handoff`` builds. Its figures
@@ -9,7 +86,7 @@ first full pass, which gave SIGNOFF PASS at both levels but missed flat
 timing, is run records r04 (partition) and r07 (top).
 
 Changes since the first full pass
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Every register of the top hangs on the balanced clock tree. The north
   and south branches are gone, so the port budgets count from the mean

@@ -186,3 +186,102 @@ folder under the run's name.
      - 0
      - 19,264
      - 190.51 x 414.72 die
+   * - r12_release_1_1_layout
+     - d051d91 and the crosstalk repair off (scratch build)
+     - rpe_top
+     - global route
+     - +57.7
+     - 0
+     - +10.7
+     - 0
+     - -
+     - 16,219 (flow)
+     - 190.51 x 414.72 die
+   * - r12_release_1_1_layout
+     - d051d91 and SRAM_CLOCK_LIFT = 2 (scratch build)
+     - rpe_part
+     - final stage (flow)
+     - +30.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 16,767 (flow)
+     - 82.08 x 198.72 die
+   * - r12_release_1_1_layout
+     - 0b3b0b3
+     - rpe_top
+     - sign-off, SIGNOFF FAIL (equiv, rtl)
+     - +29.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 16,544
+     - 190.51 x 414.72 die
+   * - r12_release_1_1_layout
+     - 5a6c87e
+     - rpe_part
+     - sign-off, SIGNOFF PASS
+     - +34.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 17,097
+     - 82.08 x 198.72 die
+   * - r12_release_1_1_layout
+     - 5a6c87e
+     - rpe_top
+     - sign-off, SIGNOFF PASS
+     - +67.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
+   * - r13_release_1_1_clean
+     - 0de9615
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +34.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 17,097
+     - 82.08 x 198.72 die
+   * - r13_release_1_1_clean
+     - 0de9615
+     - rpe_top
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +67.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
+   * - r13_release_1_1_clean
+     - 0de9615
+     - rpe_part
+     - sign-off with --release, SIGNOFF PASS
+     - +34.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 17,097
+     - 82.08 x 198.72 die
+   * - r13_release_1_1_clean
+     - 0de9615
+     - rpe_top
+     - sign-off with --release, SIGNOFF PASS
+     - +67.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
