@@ -33,6 +33,7 @@ Changes since release 1.0
   clock's mean.
 * Open items are listed in ``tb/pending``, since the bench is locked with
   the specification's limits.
+* ``signoff run --release`` passes at both levels (run record r13).
 
 .. list-table:: Release 1.0 against release 1.1
    :header-rows: 1
