@@ -184,7 +184,8 @@ changes the whole word. Unlisted addresses read 0 and ignore writes.
      - RO
      - 0
      - bit 0 configuration transfer pending, bit 1 snapshot pending,
-       bit 2 error bit of the last snapshot
+       bit 2 error bit of the last snapshot, bit 3 ``CORE_LIVE``: the
+       core's live flag through the ``hclk`` synchronizer
    * - 0x008
      - ``SNAPSHOT``
      - WO
@@ -256,7 +257,16 @@ Requests that meet
      - Stays there until a core reset.
    * - AHB transfer while the core is in reset
      - Completes as in normal operation. Transfers and snapshots wait in
-       ``STATUS`` until the core leaves reset.
+       ``STATUS`` until the core leaves reset. ``CORE_LIVE`` reads 0
+       once the live flag has fallen at the fourth rising edge of ``clk``
+       after ``rst_n`` falls, from the fourth rising edge of ``hclk``
+       after that at the latest.
+   * - ``STATUS`` read after ``rst_n`` rises
+     - ``CORE_LIVE`` reads 0 until the live flag is set at the 35th
+       rising edge of ``clk``. A read whose address phase ends at the
+       third rising edge of ``hclk`` after that edge, or later, reads 1;
+       one ending at the first or second reads 0, and the fourth is the
+       latest at which the bit rises.
    * - AHB transfer while the fabric is in reset
      - Not taken. ``ahb_hreadyout`` stays high.
    * - A source word offered while the core is in reset or clearing

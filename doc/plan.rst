@@ -424,6 +424,27 @@ is transferred again, and ``src_ready`` rises a fixed number of cycles
 after the reset ends. Source pixels are then discarded until a frame
 start.
 
+Core live flag
+~~~~~~~~~~~~~~
+
+The core side of ``top_cdc`` keeps a live flag, which configuration
+transfers and snapshots wait for. A core reset clears it at the fourth
+rising edge of ``clk`` after ``rst_n`` falls. It is set again 32 cycles
+after the top's registers leave reset, at the 35th rising edge after
+``rst_n`` rises.
+
+From release 1.2 the fabric side shows the flag as ``STATUS`` bit 3
+(``CORE_LIVE``), taken from the output of the two-flop ``hclk``
+synchronizer that the transfer logic already uses. A read whose address
+phase ends at the third rising edge of ``hclk`` after the flag changes,
+or later, returns the new value. A read that ends at the first or second
+edge returns the old value. The first synchronizer flop can settle late,
+which moves the change one edge later, so the bit follows the flag within
+four ``hclk`` cycles. Firmware that has reset the core polls ``CORE_LIVE``
+until it reads 1 and then writes the configuration, in place of waiting
+a fixed time. The bit is not reset by ``hresetn``: after a fabric reset
+it shows the flag as it stands.
+
 A fabric reset (``hresetn`` low) alone:
 
 * returns the registers to their reset values, drops a pending snapshot
