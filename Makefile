@@ -230,6 +230,7 @@ $(PART_VIEWS)/rpe_part_%.lib: $(PART_VIEWS)/rpe_part.sdc
 $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 
 -include flow/rpe_top.mk
+include flow/rpe_top_eco.mk
 include flow/analyses.mk
 include flow/handoff.mk
 
@@ -245,17 +246,20 @@ CI_LEVEL_THREADS ?= 4
 ci: ci-model ci-function-part ci-function-top ci-gates ci-taps ci-part ci-early-top ci-spine
 	@echo "CI PASS"
 
-ci-model:
+ci-model: eco-sources
 	python3 -m unittest discover -s model -v
 	rm -rf $(CI_BUILD)/cases && python3 model/gen_cases.py --out $(CI_BUILD)/cases > /dev/null
 	diff -r -q tests/cases $(CI_BUILD)/cases
+	python3 -m unittest discover -s $(ECO_SOURCES)/model -v
+	rm -rf $(CI_BUILD)/eco_cases && python3 $(ECO_SOURCES)/model/gen_cases.py --out $(CI_BUILD)/eco_cases > /dev/null
+	diff -r -q $(ECO_SOURCES)/tests/cases $(CI_BUILD)/eco_cases
 	checks/reset_xsim
 
 ci-function-part:
 	signoff run signoff/rpe_part.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part
 
-ci-function-top:
+ci-function-top: eco-sources
 	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top
 
@@ -273,7 +277,7 @@ GATE_RUNS = python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)"));
 	[print("+verilator+seed+1", run, "+period_ns=%s" % period) \
 	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]'
 
-ci-gates:
+ci-gates: eco-sources
 	rm -rf $(GATE_BUILD)
 	mkdir -p $(GATE_BUILD)
 	$(call verilate,rpe_tb,$(GATE_BUILD)/obj,$(GATE_SOURCES)) > $(GATE_BUILD)/build.log 2>&1 \
@@ -333,12 +337,12 @@ ci-part: part-ci
 	signoff run signoff/rpe_part.toml --early $(PART_BUILD)/gplace.def \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part.early
 
-ci-early-top: top-synth
-	signoff run signoff/rpe_top.toml --early $(TOP_BUILD)/synth.v \
+ci-early-top: eco-synth
+	signoff run signoff/rpe_top.toml --early $(ECO_BUILD)/synth.v \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top.early
 
-ci-spine: top-synth part-synth
-	python3 checks/spine_latency.py --top $(TOP_BUILD)/synth.v --part $(PART_BUILD)/synth.v
+ci-spine: eco-synth part-synth
+	python3 checks/spine_latency.py --top $(ECO_BUILD)/synth.v --part $(PART_BUILD)/synth.v
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level, the partition first,
@@ -351,18 +355,18 @@ signoff: signoff-part signoff-top signoff-checks
 signoff-part: all
 	signoff run signoff/rpe_part.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: top-all signoff-part
+signoff-top: top-all eco-final signoff-part
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
 # Flat timing reads the parasitics that sign-off extracted at each level.
 signoff-checks: signoff-top
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
-	python3 checks/floorplan_check.py top $(TOP_BUILD)/final/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
-	python3 checks/spine_latency.py --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	python3 checks/floorplan_check.py top $(ECO_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
+	python3 checks/spine_latency.py --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	python3 checks/scan_shift $(PART_BUILD)/final/rpe_part.v
-	python3 checks/scan_shift $(TOP_BUILD)/final/rpe_top.v $(PART_BUILD)/final/rpe_part.v
+	python3 checks/scan_shift $(ECO_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
 	checks/reset_xsim
-	checks/flat_timing --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+	checks/flat_timing --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
-	checks/idle_power --top $(TOP_BUILD)/final/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	checks/idle_power --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v

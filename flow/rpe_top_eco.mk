@@ -1,0 +1,117 @@
+# ECO
+# Release 1.2 is release 1.1's routed top with a metal-only patch on its spare gates. The
+# RTL, flow and database of release 1.1 stay as they are, so make still builds them. The
+# functional change stands in eco/ as patches to the model, the RTL and the bench, which
+# are applied to a copy of those folders.
+ECO_SOURCES := build/eco
+ECO_PATCHES := $(wildcard eco/core_live_model.patch eco/core_live_rtl.patch eco/core_live_bench.patch)
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(TOP_RTL))
+ECO_BUILD ?= build/rpe_top_eco
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_RESULTS = $(ECO_BUILD)/work/results/asap7/rpe_top/base
+ECO_REPORTS = $(ECO_BUILD)/work/reports/asap7/rpe_top/base
+ECO_LEFS := $(KIT_LEFS) $(TOP_PART_LEF)
+
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-final
+eco-sources: $(ECO_SOURCES)/patched
+eco-synth: $(ECO_BUILD)/synth.v $(ECO_BUILD)/fanin.txt
+eco-patch: $(ECO_BUILD)/patched.def
+eco-route: $(ECO_BUILD)/eco.odb
+eco-final: $(ECO_FINAL)/rpe_top.gds
+
+$(ECO_SOURCES) $(ECO_BUILD):
+	mkdir -p $@
+
+$(eval $(call content_hash,$(ECO_SOURCES)/sources.hash,$(ECO_COPIED) $(ECO_PATCHES),))
+
+$(ECO_SOURCES)/patched: $(ECO_SOURCES)/sources.hash
+	rm -rf $(addprefix $(ECO_SOURCES)/,rtl tb model tests)
+	mkdir -p $(ECO_SOURCES)/tests
+	cp -r rtl tb model $(ECO_SOURCES)/
+	cp -r tests/cases $(ECO_SOURCES)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SOURCES)/patched
+
+# REFERENCE NETLIST
+# The changed RTL is synthesized as the top is, and only serves as the reference of the
+# equivalence proof. It never goes through placement.
+$(eval $(call content_hash,$(ECO_BUILD)/synth.hash,$(ECO_SOURCES)/sources.hash $(TOP_SDC) tools/synth.tcl,\
+	$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_CLOCK_GATE) $(TOP_SYNTH_KEEP) $(TOP_SYNTH_UNGATED)))
+
+$(ECO_BUILD)/synth.v: export SYNTH_BLACKBOXES := rpe_part
+$(ECO_BUILD)/synth.v: export SYNTH_KEEP := $(TOP_SYNTH_KEEP)
+$(ECO_BUILD)/synth.v: export SYNTH_UNGATED := $(TOP_SYNTH_UNGATED)
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash | $(ECO_SOURCES)/patched
+	$(call stage_start,$(ECO_BUILD)/synth)
+	$(call synthesize,rpe_top,$(ECO_RTL),$(TOP_SDC),$(ECO_BUILD),)
+	$(call stage_end,$(ECO_BUILD)/synth)
+
+# The patch is derived from what the changed register reads in each netlist.
+$(ECO_BUILD)/fanin.txt: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v flow/eco/fanin.py
+	python3 flow/eco/fanin.py $(TOP_BUILD)/synth.v $(ECO_BUILD)/synth.v 'u_ahb.ahb_hrdata[3]' > $@
+	cat $@
+
+# PATCH
+# The base must be release 1.1's routed top exactly, as its manifest gives it.
+$(eval $(call content_hash,$(ECO_BUILD)/patch.hash,$(TOP_BUILD)/final.hash eco/base.sha256 \
+	flow/eco/core_live.tcl,$(PNR_VERSION)))
+
+$(ECO_BUILD)/patched.def: $(ECO_BUILD)/patch.hash | $(TOP_FINAL)/rpe_top.gds
+	sha256sum --quiet -c eco/base.sha256
+	ECO_BASE_ODB=$(TOP_FINAL)/rpe_top.odb ECO_TOUCHED=$(ECO_BUILD)/touched.txt \
+		ECO_EDITED_DEF=$@.new ECO_EDITED_NETLIST=$(ECO_BUILD)/patched.v \
+		$(PNR_EXE) -exit -no_splash flow/eco/core_live.tcl > $(ECO_BUILD)/patch.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/patch.log; exit 1; }
+	grep '^ECO' $(ECO_BUILD)/patch.log
+	mv $@.new $@
+
+# ROUTING
+# Only the touched nets are routed, on M2 to M5, with every other net held as it is.
+ECO_ROUTE_VARIABLES := ECO_LAYERS=M2-M5 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M5
+
+$(eval $(call content_hash,$(ECO_BUILD)/route.hash,$(ECO_BUILD)/patch.hash flow/eco/route_touched.tcl \
+	flow/eco/splice_def.py flow/eco/import.tcl $(TOP_PART_LEF),$(PNR_VERSION) $(ECO_ROUTE_VARIABLES)))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.hash | $(ECO_BUILD)/patched.def
+	$(call stage_start,$(ECO_BUILD)/route)
+	rm -f $@
+	$(ECO_ROUTE_VARIABLES) ECO_LEFS='$(ECO_LEFS)' ECO_EDITED_DEF=$(ECO_BUILD)/patched.def \
+		ECO_TOUCHED=$(ECO_BUILD)/touched.txt ECO_DRC_REPORT=$(ECO_BUILD)/route_drc.rpt \
+		ECO_ROUTED_DEF=$(ECO_BUILD)/routed.def $(PNR_EXE) -threads $(THREADS) -exit -no_splash \
+		flow/eco/route_touched.tcl > $(ECO_BUILD)/route.log 2>&1 || { tail -n 20 $(ECO_BUILD)/route.log; exit 1; }
+	test ! -s $(ECO_BUILD)/route_drc.rpt || { echo "ECO routing left violations"; exit 1; }
+	python3 flow/eco/splice_def.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routed.def \
+		$(ECO_BUILD)/touched.txt $(ECO_BUILD)/eco.def
+	ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_BUILD)/eco.def ECO_ODB=$@ \
+		$(PNR_EXE) -exit -no_splash flow/eco/import.tcl > $(ECO_BUILD)/import.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/import.log; exit 1; }
+	$(call stage_end,$(ECO_BUILD)/route)
+
+# FINAL
+# The flow's last steps run on the patched database as they ran on release 1.1's routed
+# one: parasitics, reports, the netlist and the GDS with the partitions merged.
+eco_flow = $(call flow_steps,$(ECO_BUILD)/work,$(TOP_CONFIG),$(1),$(TOP_FLOW_VARIABLES))
+
+$(eval $(call content_hash,$(ECO_BUILD)/final.hash,$(ECO_BUILD)/route.hash $(TOP_CONFIG) \
+	$(TOP_FINAL_HOOKS) $(TOP_PART_GDS) $(TOP_PART_DEF),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))
+
+$(ECO_FINAL)/rpe_top.gds: $(ECO_BUILD)/final.hash | $(ECO_BUILD)/eco.odb
+	$(call stage_start,$(ECO_BUILD)/final)
+	rm -rf $(ECO_BUILD)/work
+	mkdir -p $(ECO_FINAL) $(ECO_RESULTS)
+	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_FINAL)/rpe_top.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_FINAL)/rpe_top.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call eco_flow,do-6_final.sdc do-6_report do-gds ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)))
+	for suffix in def v sdc spef odb; do \
+		cp $(ECO_RESULTS)/6_final.$$suffix $(ECO_FINAL)/rpe_top.$$suffix || exit 1; done
+	python3 flow/rpe_top/via_names.py $(ECO_FINAL)/rpe_top.def $(TOP_PART_DEF) > $(ECO_FINAL)/via_names.txt \
+		|| { cat $(ECO_FINAL)/via_names.txt; exit 1; }
+	python3 flow/scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $@ > $(ECO_FINAL)/gds_pins.log
+	$(call stage_end,$(ECO_BUILD)/final)
+	$(call stage_summary,$(ECO_REPORTS)/final_report.txt,$(ECO_BUILD)/final)
+
+$(addprefix $(ECO_FINAL)/rpe_top.,def v sdc spef odb): $(ECO_FINAL)/rpe_top.gds
