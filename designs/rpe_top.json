@@ -15,15 +15,15 @@
     "rtl/rpe_test_gate.sv",
     "rtl/top_reset.sv",
     "rtl/top_idle.sv",
-    "rtl/top_cdc.sv",
-    "rtl/top_ahb.sv",
+    "build/eco/rtl/top_cdc.sv",
+    "build/eco/rtl/top_ahb.sv",
     "rtl/top_counter.sv",
     "rtl/top_counters.sv",
     "rtl/top_station.sv",
     "rtl/top_input.sv",
     "rtl/top_output.sv",
     "rtl/top_gather.sv",
-    "rtl/rpe_top.sv"
+    "build/eco/rtl/rpe_top.sv"
   ],
   "inc": [],
   "clocks": [
