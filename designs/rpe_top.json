@@ -54,17 +54,17 @@
     "top": "rpe_tb",
     "files": [
       "models/fakeram_256x64.sv",
-      "tb/rpe_tb.sv"
+      "build/eco/tb/rpe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=core_reset +verilator+seed+3",
+      "+test=core_reset +verilator+seed+3 +next=core_live",
       "+test=fabric_reset",
       "+test=config",
       "+test=frames",
@@ -78,7 +78,7 @@
     "timescale": "1ns/100fs"
   },
   "spec": "doc/plan.rst",
-  "model": "model/rpe_model.py",
+  "model": "build/eco/model/rpe_model.py",
   "macros": [
     "fakeram_256x64",
     "rpe_part"
