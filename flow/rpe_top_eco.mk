@@ -18,7 +18,7 @@ eco-sources: $(ECO_SOURCES)/patched
 eco-synth: $(ECO_BUILD)/synth.v $(ECO_BUILD)/fanin.txt
 eco-patch: $(ECO_BUILD)/patched.def
 eco-route: $(ECO_BUILD)/eco.odb
-eco-final: $(ECO_FINAL)/rpe_top.gds
+eco-final: $(ECO_FINAL)/rpe_top.gds doc/images/rpe_top_eco.png
 
 $(ECO_SOURCES) $(ECO_BUILD):
 	mkdir -p $@
@@ -115,3 +115,32 @@ $(ECO_FINAL)/rpe_top.gds: $(ECO_BUILD)/final.hash | $(ECO_BUILD)/eco.odb
 	$(call stage_summary,$(ECO_REPORTS)/final_report.txt,$(ECO_BUILD)/final)
 
 $(addprefix $(ECO_FINAL)/rpe_top.,def v sdc spef odb): $(ECO_FINAL)/rpe_top.gds
+
+# The area of the patch, with the rerouted nets drawn over the cells.
+$(eval $(call content_hash,$(ECO_BUILD)/picture.hash,$(ECO_BUILD)/final.hash flow/eco/picture.tcl,))
+
+$(ECO_BUILD)/patched_nets.png: $(ECO_BUILD)/picture.hash | $(ECO_FINAL)/rpe_top.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/rpe_top.def PICTURE_PNG=$@ PICTURE_WIDTH=300 \
+		PICTURE_LEFS='$(KIT_LEFS) $(TOP_PART_LEF)' PICTURE_NETS=$(ECO_BUILD)/touched.txt \
+		openroad -exit -no_splash flow/eco/picture.tcl > $@.log 2>&1
+
+doc/images/rpe_top_eco.png: $(ECO_BUILD)/patched_nets.png
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# PATCHED PATHS
+# Setup at SS and hold at FF through each gate of the patch, flat across both levels, on
+# the parasitics that the last sign-off of each level extracted.
+ECO_PATHS_TOP_SPEF ?= build/signoff/rpe_top/parasitics
+ECO_PATHS_PART_SPEF ?= build/signoff/rpe_part/parasitics
+
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL)/rpe_top.gds
+	@for corner in SS FF; do \
+		CHECKS_DIR=checks FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=propagated \
+		FLAT_TOP_NETLIST=$(ECO_FINAL)/rpe_top.v FLAT_PART_NETLIST=$(PART_FINAL)/rpe_part.v \
+		FLAT_TOP_SPEF=$(ECO_PATHS_TOP_SPEF)/$$corner.spef FLAT_PART_SPEF=$(ECO_PATHS_PART_SPEF)/$$corner.spef \
+		sta -no_splash -exit -threads 1 flow/eco/path_report.tcl > $(ECO_BUILD)/paths_$$corner.txt 2>&1 \
+		&& grep -q '^ECO DONE' $(ECO_BUILD)/paths_$$corner.txt \
+		|| { tail -n 20 $(ECO_BUILD)/paths_$$corner.txt; exit 1; }; \
+		grep '^ECO [SF]' $(ECO_BUILD)/paths_$$corner.txt; done
