@@ -249,10 +249,10 @@ ci: ci-model ci-function-part ci-function-top ci-gates ci-taps ci-part ci-early-
 ci-model: eco-sources
 	python3 -m unittest discover -s model -v
 	rm -rf $(CI_BUILD)/cases && python3 model/gen_cases.py --out $(CI_BUILD)/cases > /dev/null
-	diff -r -q tests/cases $(CI_BUILD)/cases
+	diff -r -q -x faults tests/cases $(CI_BUILD)/cases
 	python3 -m unittest discover -s $(ECO_SOURCES)/model -v
 	rm -rf $(CI_BUILD)/eco_cases && python3 $(ECO_SOURCES)/model/gen_cases.py --out $(CI_BUILD)/eco_cases > /dev/null
-	diff -r -q $(ECO_SOURCES)/tests/cases $(CI_BUILD)/eco_cases
+	diff -r -q -x faults $(ECO_SOURCES)/tests/cases $(CI_BUILD)/eco_cases
 	checks/reset_xsim
 
 ci-function-part:

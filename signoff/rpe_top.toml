@@ -117,3 +117,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# FAULTS
+# The changed RTL is a patch to the frozen RTL, so these faults change that patch, and the
+# patched sources are made again.
+[[fault]]
+patch = "tests/cases/faults/core_live_stuck.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_live_unsynchronized.patch"
+build = "make eco-sources"
+fails = "bench"
