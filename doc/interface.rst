@@ -182,10 +182,12 @@ changes the whole word. Unlisted addresses read 0 and ignore writes.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
+     - see fields
      - bit 0 configuration transfer pending, bit 1 snapshot pending,
        bit 2 error bit of the last snapshot, bit 3 ``CORE_LIVE``: the
-       core's live flag through the ``hclk`` synchronizer
+       core's live flag through the ``hclk`` synchronizer. After
+       ``hresetn`` bit 0 is 1 until the transfer of the reset values has
+       completed, and bit 3 shows the flag as it stands
    * - 0x008
      - ``SNAPSHOT``
      - WO
@@ -258,15 +260,15 @@ Requests that meet
    * - AHB transfer while the core is in reset
      - Completes as in normal operation. Transfers and snapshots wait in
        ``STATUS`` until the core leaves reset. ``CORE_LIVE`` reads 0
-       once the live flag has fallen at the fourth rising edge of ``clk``
-       after ``rst_n`` falls, from the fourth rising edge of ``hclk``
-       after that at the latest.
+       once the live flag has fallen, from the fourth rising edge of
+       ``hclk`` after the flag's edge at the latest.
    * - ``STATUS`` read after ``rst_n`` rises
-     - ``CORE_LIVE`` reads 0 until the live flag is set at the 35th
-       rising edge of ``clk``. A read whose address phase ends at the
-       third rising edge of ``hclk`` after that edge, or later, reads 1;
-       one ending at the first or second reads 0, and the fourth is the
-       latest at which the bit rises.
+     - ``CORE_LIVE`` reads 0 until the live flag is set and reads 1 from
+       the fourth rising edge of ``hclk`` after the flag's edge at the
+       latest (*Gouda-RPE specification*, section *Core live flag*, gives
+       the edges in simulation and in the chip).
+   * - ``STATUS`` read in the data phase of a write
+     - ``CORE_LIVE`` shows the flag as for any other read.
    * - AHB transfer while the fabric is in reset
      - Not taken. ``ahb_hreadyout`` stays high.
    * - A source word offered while the core is in reset or clearing

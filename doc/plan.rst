@@ -431,19 +431,31 @@ The core side of ``top_cdc`` keeps a live flag, which configuration
 transfers and snapshots wait for. A core reset clears it at the fourth
 rising edge of ``clk`` after ``rst_n`` falls. It is set again 32 cycles
 after the top's registers leave reset, at the 35th rising edge after
-``rst_n`` rises.
+``rst_n`` rises. In test mode the reset bypasses its synchronizer, and the
+flag falls at the second edge and rises at the 33rd.
 
 From release 1.2 the fabric side shows the flag as ``STATUS`` bit 3
 (``CORE_LIVE``), taken from the output of the two-flop ``hclk``
-synchronizer that the transfer logic already uses. A read whose address
+synchronizer that the transfer logic already uses. In simulation without
+delays, the first read that returns the new value is the one whose address
 phase ends at the third rising edge of ``hclk`` after the flag changes,
-or later, returns the new value. A read that ends at the first or second
-edge returns the old value. The first synchronizer flop can settle late,
-which moves the change one edge later, so the bit follows the flag within
-four ``hclk`` cycles. Firmware that has reset the core polls ``CORE_LIVE``
-until it reads 1 and then writes the configuration, in place of waiting
-a fixed time. The bit is not reset by ``hresetn``: after a fabric reset
-it shows the flag as it stands.
+and reads that end at the first or second edge return the old value.
+
+In the chip the edges are counted at the pins, and clock insertion moves
+them. An ``rst_n`` edge just after a ``clk`` edge can be taken by that
+edge, so the flag falls at the third or fourth edge and rises at the 34th
+or 35th. The first synchronizer flop sees the flag up to about 0.35 ns
+late at SS, and it can settle late, so the first read of the new value
+ends at the third or the fourth ``hclk`` edge after the flag changes.
+Reads that end at the first or second edge still return the old value.
+
+The bit says only that the live flag is set, not that the bank clear has
+ended or that ``src_ready`` is high. ``CORE_LIVE`` still reads 1 for up to
+four ``clk`` and four ``hclk`` cycles after ``rst_n`` falls, so firmware
+that resets the core waits until the bit reads 0, or that long, and then
+polls it until it reads 1 before it writes the configuration, in place of
+waiting a fixed time. The bit is not reset by ``hresetn``: after a fabric
+reset it shows the flag as it stands.
 
 A fabric reset (``hresetn`` low) alone:
 
