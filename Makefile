@@ -370,3 +370,4 @@ signoff-checks: signoff-top
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
 	checks/idle_power --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	$(MAKE) --no-print-directory eco-paths

@@ -6,8 +6,9 @@ source [file join $::env(CHECKS_DIR) flat_design.tcl]
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$delay eq "max" ? "setup" : "hold"}]
 foreach pin {spare_ahb_nor2/Y spare_ahb_nor2_1/Y spare_ahb_inv/Y spare_ahb_oai22/Y} {
-  set paths [find_timing_paths -path_delay $delay -through [get_pins $pin] -group_path_count 1]
-  if {[llength $paths] != 1} {
+  set paths [find_timing_paths -path_delay $delay -through [get_pins $pin] -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $paths] == 0} {
     error "no timed path through $pin"
   }
   set path [lindex $paths 0]
