@@ -16,7 +16,7 @@ ECO_LEFS := $(KIT_LEFS) $(TOP_PART_LEF)
 .PHONY: eco-sources eco-synth eco-patch eco-route eco-final
 eco-sources: $(ECO_SOURCES)/patched
 eco-synth: $(ECO_BUILD)/synth.v $(ECO_BUILD)/fanin.txt
-eco-patch: $(ECO_BUILD)/patched.def
+eco-patch: $(ECO_BUILD)/patched.odb
 eco-route: $(ECO_BUILD)/eco.odb
 eco-final: $(ECO_FINAL)/rpe_top.gds doc/images/rpe_top_eco.png
 
@@ -55,39 +55,52 @@ $(ECO_BUILD)/fanin.txt: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v flow/eco/fanin
 	cat $@
 
 # PATCH
-# The base must be release 1.1's routed top exactly, as its manifest gives it.
+# The base must be release 1.1's routed top exactly, as its manifest gives it. The routed
+# database is compared with that DEF through the DEF that it writes, whose only other
+# line is the writer's comment.
 $(eval $(call content_hash,$(ECO_BUILD)/patch.hash,$(TOP_BUILD)/final.hash eco/base.sha256 \
 	flow/eco/core_live.tcl,$(PNR_VERSION)))
 
-$(ECO_BUILD)/patched.def: $(ECO_BUILD)/patch.hash | $(TOP_FINAL)/rpe_top.gds
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patch.hash | $(TOP_FINAL)/rpe_top.gds
 	sha256sum --quiet -c eco/base.sha256
-	ECO_BASE_ODB=$(TOP_FINAL)/rpe_top.odb ECO_TOUCHED=$(ECO_BUILD)/touched.txt \
-		ECO_EDITED_DEF=$@.new ECO_EDITED_NETLIST=$(ECO_BUILD)/patched.v \
+	rm -f $@
+	ECO_BASE_ODB=$(TOP_FINAL)/rpe_top.odb ECO_BASE_DEF=$(ECO_BUILD)/base.def ECO_TOUCHED=$(ECO_BUILD)/touched.txt \
+		ECO_EDITED_DEF=$(ECO_BUILD)/patched.def ECO_EDITED_NETLIST=$(ECO_BUILD)/patched.v ECO_EDITED_ODB=$@.new \
 		$(PNR_EXE) -exit -no_splash flow/eco/core_live.tcl > $(ECO_BUILD)/patch.log 2>&1 \
 		|| { tail -n 20 $(ECO_BUILD)/patch.log; exit 1; }
+	grep -v '^#' $(TOP_FINAL)/rpe_top.def > $(ECO_BUILD)/base_release.body
+	grep -v '^#' $(ECO_BUILD)/base.def | cmp -s - $(ECO_BUILD)/base_release.body \
+		|| { echo "ECO: the routed database is not release 1.1's routed DEF"; exit 1; }
 	grep '^ECO' $(ECO_BUILD)/patch.log
 	mv $@.new $@
 
 # ROUTING
-# Only the touched nets are routed, on M2 to M5, with every other net held as it is.
+# Only the touched nets are routed, on M2 to M5, with every other net held as it is. Their
+# wiring then goes into the patched database, and the DEF that it writes must equal the
+# patched DEF with the routed nets put in by text.
 ECO_ROUTE_VARIABLES := ECO_LAYERS=M2-M5 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M5
 
 $(eval $(call content_hash,$(ECO_BUILD)/route.hash,$(ECO_BUILD)/patch.hash flow/eco/route_touched.tcl \
-	flow/eco/splice_def.py flow/eco/import.tcl $(TOP_PART_LEF),$(PNR_VERSION) $(ECO_ROUTE_VARIABLES)))
+	flow/eco/wires.py flow/eco/wires.tcl flow/eco/splice_def.py $(TOP_PART_LEF),$(PNR_VERSION) \
+	$(ECO_ROUTE_VARIABLES)))
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.hash | $(ECO_BUILD)/patched.def
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.hash | $(ECO_BUILD)/patched.odb
 	$(call stage_start,$(ECO_BUILD)/route)
 	rm -f $@
 	$(ECO_ROUTE_VARIABLES) ECO_LEFS='$(ECO_LEFS)' ECO_EDITED_DEF=$(ECO_BUILD)/patched.def \
 		ECO_TOUCHED=$(ECO_BUILD)/touched.txt ECO_DRC_REPORT=$(ECO_BUILD)/route_drc.rpt \
 		ECO_ROUTED_DEF=$(ECO_BUILD)/routed.def $(PNR_EXE) -threads $(THREADS) -exit -no_splash \
 		flow/eco/route_touched.tcl > $(ECO_BUILD)/route.log 2>&1 || { tail -n 20 $(ECO_BUILD)/route.log; exit 1; }
-	test ! -s $(ECO_BUILD)/route_drc.rpt || { echo "ECO routing left violations"; exit 1; }
+	test ! -s $(ECO_BUILD)/route_drc.rpt || { echo "ECO: routing left violations"; exit 1; }
+	python3 flow/eco/wires.py $(ECO_BUILD)/routed.def $(ECO_BUILD)/touched.txt > $(ECO_BUILD)/wires.txt
+	ECO_EDITED_ODB=$(ECO_BUILD)/patched.odb ECO_WIRES=$(ECO_BUILD)/wires.txt ECO_ODB=$@.new \
+		ECO_DEF=$(ECO_BUILD)/eco.def $(PNR_EXE) -exit -no_splash flow/eco/wires.tcl > $(ECO_BUILD)/wires.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/wires.log; exit 1; }
 	python3 flow/eco/splice_def.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routed.def \
-		$(ECO_BUILD)/touched.txt $(ECO_BUILD)/eco.def
-	ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_BUILD)/eco.def ECO_ODB=$@ \
-		$(PNR_EXE) -exit -no_splash flow/eco/import.tcl > $(ECO_BUILD)/import.log 2>&1 \
-		|| { tail -n 20 $(ECO_BUILD)/import.log; exit 1; }
+		$(ECO_BUILD)/touched.txt $(ECO_BUILD)/expected.def
+	cmp -s $(ECO_BUILD)/expected.def $(ECO_BUILD)/eco.def \
+		|| { echo "ECO: the database's DEF differs from the patched DEF with the routed nets"; exit 1; }
+	mv $@.new $@
 	$(call stage_end,$(ECO_BUILD)/route)
 
 # FINAL
@@ -136,6 +149,8 @@ ECO_PATHS_PART_SPEF ?= build/signoff/rpe_part/parasitics
 
 .PHONY: eco-paths
 eco-paths: $(ECO_FINAL)/rpe_top.gds
+	@grep -q eco_hrdata3_next $(ECO_PATHS_TOP_SPEF)/SS.spef \
+		|| { echo "ECO: $(ECO_PATHS_TOP_SPEF) was not extracted from the patched top"; exit 1; }
 	@for corner in SS FF; do \
 		CHECKS_DIR=checks FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=propagated \
 		FLAT_TOP_NETLIST=$(ECO_FINAL)/rpe_top.v FLAT_PART_NETLIST=$(PART_FINAL)/rpe_part.v \

@@ -4,6 +4,9 @@
 read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 
+# The database is checked against release 1.1's routed DEF through the DEF it writes.
+write_def $::env(ECO_BASE_DEF)
+
 # NEW NETS
 foreach name {eco_core_live eco_status_low eco_status_live_n eco_hrdata3_old_n eco_hrdata3_next} {
     set net [odb::dbNet_create $block $name]
@@ -32,7 +35,10 @@ set patch {
     {u_ahb.ahb_hrdata[3]$_SDFFE_PP0P_}  D  eco_hrdata3_next
 }
 
+# The spare gates and their tie net are dont_touch, which also bars new connections, so
+# the flag is lifted for the edit and set again after it.
 set touched {}
+set kept {}
 foreach {inst_name pin_name net_name} $patch {
     set inst [$block findInst $inst_name]
     set net [$block findNet $net_name]
@@ -41,15 +47,21 @@ foreach {inst_name pin_name net_name} $patch {
     }
     set iterm [$inst findITerm $pin_name]
     set old [$iterm getNet]
-    $inst setDoNotTouch 0
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            lappend kept $object
+            $object setDoNotTouch 0
+        }
+    }
     if {$old ne "NULL"} {
-        $old setDoNotTouch 0
         $iterm disconnect
         lappend touched [$old getName]
     }
-    $net setDoNotTouch 0
     $iterm connect $net
     lappend touched $net_name
+}
+foreach object $kept {
+    $object setDoNotTouch 1
 }
 
 # The wires of every net whose pins changed are removed, and only those nets are routed
@@ -69,3 +81,4 @@ puts $out [join $touched \n]
 close $out
 write_def $::env(ECO_EDITED_DEF)
 write_verilog $::env(ECO_EDITED_NETLIST)
+write_db $::env(ECO_EDITED_ODB)

@@ -5,7 +5,7 @@ source [file join $::env(CHECKS_DIR) flat_design.tcl]
 # the fast one.
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$delay eq "max" ? "setup" : "hold"}]
-foreach pin {spare_ahb_nor2/Y spare_ahb_nor2_1/Y spare_ahb_inv/Y spare_ahb_oai22/Y} {
+foreach pin {spare_ahb_nor2/Y spare_ahb_nor2_1/Y spare_ahb_nand2/Y spare_ahb_inv/Y spare_ahb_oai22/Y} {
   set paths [find_timing_paths -path_delay $delay -through [get_pins $pin] -group_path_count 1 \
     -sort_by_slack]
   if {[llength $paths] == 0} {

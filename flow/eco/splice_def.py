@@ -1,4 +1,4 @@
-"""Puts the routed wiring of the touched nets into the patched DEF, in place of their unrouted entries."""
+"""Puts the routed wiring of the touched nets into the patched DEF, in place of their unrouted entries, as the DEF that the patched database must write."""
 import re
 import sys
 
