@@ -130,3 +130,13 @@ fails = "bench"
 patch = "tests/cases/faults/core_live_unsynchronized.patch"
 build = "make eco-sources"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_live_late.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_live_write_phase.patch"
+build = "make eco-sources"
+fails = "bench"
