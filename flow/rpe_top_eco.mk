@@ -18,7 +18,7 @@ eco-sources: $(ECO_SOURCES)/patched
 eco-synth: $(ECO_BUILD)/synth.v $(ECO_BUILD)/fanin.txt
 eco-patch: $(ECO_BUILD)/patched.odb
 eco-route: $(ECO_BUILD)/eco.odb
-eco-final: $(ECO_FINAL)/rpe_top.gds doc/images/rpe_top_eco.png
+eco-final: $(ECO_BUILD)/synth.v $(ECO_BUILD)/fanin.txt $(ECO_FINAL)/rpe_top.gds doc/images/rpe_top_eco.png
 
 $(ECO_SOURCES) $(ECO_BUILD):
 	mkdir -p $@
