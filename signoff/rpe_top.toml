@@ -13,6 +13,29 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the patch reroutes only the nets whose pins it changed, on M2 to M5, so the masks from V5 up, which hold the spine's broadcast trunks and the power grid, stay as they were"
 
+# ECO TARGETS
+# Release 1.2 changes metal only, and reroutes no net but the twelve whose pins the patch
+# changes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
 # PORT BUDGETS
 # Shift keeps the functional port budgets, so the source, interleaver and
 # AHB-Lite paths stay timed at the shift clock too.
