@@ -9,8 +9,11 @@ Rows 1 to 13 are their findings. Rows 14 to 18 came from a second reading
 of the plan, and each is settled in *Gouda-RPE specification* in the
 section named. Rows 19 to 25 came from a review of the first full pass
 (documents, constraints, flow scripts, run records and pictures), and rows
-26 to 28 from a review of release 1.0 with one clean-checkout sign-off. The
-plan was changed as the table says.
+26 to 28 from a review of release 1.0 with one clean-checkout sign-off.
+Rows 29 and 30 are release 1.2's change request and its method, and rows 31
+to 39 came from a review of release 1.2 (specification text, patch, ECO
+stage, bench and constraints) before its clean-checkout sign-off. The plan
+was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
 count on its edge, the read-modify-write path at SS or the two cycles of
@@ -340,6 +343,108 @@ fail from the plan's numbers.
      - Shift check on the routed netlists, which fails a chain more than
        10% over its clock's mean; flat shift timing.
      - run record r12
+
+   * - 29
+     - Firmware that resets the core must wait a fixed time before it
+       writes the configuration, since nothing shows when the core can take
+       a transfer again.
+     - medium
+     - ``STATUS`` bit 3 (``CORE_LIVE``) shows the core's live flag through
+       the fabric-side synchronizer (section *Core live flag*), made in
+       metal only on the top's spare gates (*Gouda-RPE metal-only ECO*).
+     - Bench case ``core_live``, two planted faults, sign-off ``equiv`` and
+       ``rtl`` against the patched RTL.
+     - ``core_reset`` then ``core_live``; run records r14, r15
+   * - 30
+     - A change after tape-out that needs new base layers costs a full mask
+       set, and one routed afresh moves every net.
+     - medium
+     - The change is wired onto five spare gates of release 1.1's routed
+       top. Only the twelve nets whose pins change are routed, with the
+       rest held, so no cell is added, removed, moved or resized and V5 to
+       M9 keep their masks.
+     - Sign-off ``frozen`` against release 1.1's routed DEF; the ECO stage
+       stops unless the base matches release 1.1's checksums.
+     - run records r14, r15
+   * - 31
+     - An hclk flop added on the flag, or a flag one or two ``clk`` cycles
+       late, still passed every bench run, since the window allowed the
+       fourth ``hclk`` edge and every reset met the same phase.
+     - medium
+     - In simulation without delays the first new value must come at
+       exactly the third ``hclk`` edge. The ``core_live`` case places each
+       edge of the flag at set leads on the next ``hclk`` edge, so a flag
+       one cycle late or early moves in at least one window.
+     - Hand mutants; planted fault for the added flop.
+     - ``core_reset`` then ``core_live``; run record r15
+   * - 32
+     - No ``STATUS`` read with the checks on was in the data phase of a
+       write, so a bit 3 forced to 0 there passed.
+     - medium
+     - The case reads ``STATUS`` right behind writes, with the flag at 0
+       and at 1.
+     - Planted fault for that mutant.
+     - ``core_reset`` then ``core_live``; run record r15
+   * - 33
+     - The flag's edges and the read latency held only in simulation
+       without delays. At the chip's pins, clock insertion moves the read of
+       the new value to the fourth ``hclk`` edge in some phases, and the
+       flag's edges by one ``clk`` edge.
+     - low
+     - The specification gives the exact edges in simulation and the
+       ranges at the pins.
+     - Review of the text against the routed top's clock arrivals.
+     - none
+   * - 34
+     - In test mode the flag falls at the second ``clk`` edge and rises at
+       the 33rd, which the specification did not say.
+     - low
+     - Stated, and the bench counts those edges when ``test_mode`` is high.
+     - Test-mode resets in the ``core_live`` case.
+     - ``core_reset`` then ``core_live``
+   * - 35
+     - The interface gave ``STATUS`` a reset value of 0, but after
+       ``hresetn`` bit 0 reads 1 until the transfer of the reset values,
+       and bit 3 shows the flag.
+     - low
+     - The reset column describes the fields.
+     - Bench reads after a fabric reset.
+     - ``fabric_reset``, ``core_live``
+   * - 36
+     - Firmware that polls ``CORE_LIVE`` for 1 right after it asserts
+       ``rst_n`` can take the stale 1, and 1 was not said to mean anything
+       less than a ready core.
+     - low
+     - The specification tells firmware to wait for a 0 first, and says
+       the bit is not the end of the bank clear or ``src_ready``.
+     - none (firmware rule)
+     - none
+   * - 37
+     - Reading the patched top back from a DEF dropped every dont_touch
+       (161 cells, 17 nets) and the layout settings stored in the database,
+       so the next ECO's repair could change the kept reset bypass cell or
+       repair against crosstalk again.
+     - medium
+     - The routed wiring is encoded into the patched database, which keeps
+       them. The database's DEF must equal the patched DEF with the routed
+       nets put in by text.
+     - dont_touch counts of both databases; the stage's own DEF comparison.
+     - run record r14
+   * - 38
+     - The base checksums covered release 1.1's DEF and GDS, but the patch
+       reads the routed database.
+     - low
+     - The database must write release 1.1's DEF, line for line.
+     - ECO stage.
+     - run record r14
+   * - 39
+     - The report of the patched paths could read parasitics extracted
+       before the ECO.
+     - low
+     - It stops unless the SPEF holds the patch's nets, and ``make
+       signoff`` runs it after the top's sign-off.
+     - ``make eco-paths``.
+     - run record r15
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section
