@@ -62,7 +62,9 @@ commit. ``make release-manifest`` copies the manifest to
   only in its date line, so the parasitics change their checksums with
   every sign-off. The constraint and netlist files that ``make handoff``
   writes from these were built once for each release, in r11 and r13, and
-  not compared.
+  not compared. In release 1.2 the partition's views are release 1.1's,
+  byte for byte, and the top's GDS, DEF and netlist are the output of the
+  metal-only ECO on release 1.1's routed top (*Gouda-RPE metal-only ECO*).
 
 The partition's Liberty views leave out the 5% derates and the source
 latency of its clock pin, so the level above applies them once. Timing
@@ -206,6 +208,12 @@ The registers are listed in *Gouda-RPE interface*, section *Registers*.
    start are taken and dropped.
 4. Read the counters by writing ``SNAPSHOT`` and polling ``STATUS`` bit 1.
 
+After a core reset alone, firmware waits until ``STATUS`` bit 3
+(``CORE_LIVE``, from release 1.2) reads 0 and then until it reads 1, and
+writes the configuration after that. The registers keep their values
+through a core reset and are transferred again without a write, so the
+write is needed only for a new configuration.
+
 Power and idle
 --------------
 
@@ -347,7 +355,10 @@ netlist the spares of a partition are ``u_partN/spare_...``.
 
 The kit has no two-input multiplexer, so the XOR gate takes its place.
 The engine holds 800 spare cells, 640 of them in the four partitions (run
-record r12).
+record r12). Release 1.2 wires five gates of ``spare_ahb`` into the
+register slave's read path (*Gouda-RPE metal-only ECO*), so that cluster
+keeps a NAND2, the BUF, the AOI22, the XOR2 and the scan flop, and every
+other cluster keeps all ten.
 
 * Every gate input is tied to the cluster's tie cell (net
   ``spare_CLUSTER_low``) and every output is open. Gates and ties are
