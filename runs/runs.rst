@@ -285,3 +285,58 @@ folder under the run's name.
      - 0
      - 16,533
      - 190.51 x 414.72 die
+   * - r14_release_1_2_eco
+     - d8d9c08
+     - rpe_top, release 1.2 ECO
+     - metal-only ECO on release 1.1's routed top, sign-off, SIGNOFF PASS
+     - +67.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
+   * - r15_release_1_2_clean
+     - a484d6d
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +34.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 17,097
+     - 82.08 x 198.72 die
+   * - r15_release_1_2_clean
+     - a484d6d
+     - rpe_top, release 1.2 ECO
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +67.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
+   * - r15_release_1_2_clean
+     - a484d6d
+     - rpe_part
+     - sign-off with --release, SIGNOFF PASS
+     - +34.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 17,097
+     - 82.08 x 198.72 die
+   * - r15_release_1_2_clean
+     - a484d6d
+     - rpe_top, release 1.2 ECO
+     - sign-off with --release, SIGNOFF PASS
+     - +67.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
