@@ -1,6 +1,115 @@
 Gouda-RPE release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change made in metal only.
+``STATUS`` bit 3 (``CORE_LIVE``) shows the core's live flag through the
+fabric-side synchronizer, so firmware that resets the core can poll it in
+place of waiting a fixed time (*Gouda-RPE specification*, section *Core
+live flag*). The change is wired onto five spare gates of release 1.1's
+routed top, and only the twelve nets whose pins changed are routed again,
+on M2 to M5. No cell is added, removed, moved or resized, V5 to M9 keep
+their masks, and the partition is release 1.1's, byte for byte. How the
+patch was derived and made is in *Gouda-RPE metal-only ECO*. The change
+and its sign-off are run record r14, and ``make signoff`` from a clean
+checkout gave the figures of run record r15.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit that ``make signoff`` ran on
+     - contents
+   * - 1.0
+     - d450408
+     - both levels from RTL to GDS, signed off (run records r10, r11)
+   * - 1.1
+     - 0de9615
+     - fewer repair cells at the top, spare cells, balanced scan chains
+       (r12, r13); its documents end at 690b16e
+   * - 1.2
+     - a484d6d
+     - ``CORE_LIVE`` as a metal-only ECO on release 1.1's routed top
+       (r14, r15)
+
+Rebuilding the base
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, bench, cases, model and flow scripts of release 1.1 are kept as
+they were, and ``make`` builds release 1.1's routed top from them as
+before. In run record r15 that rebuild gave release 1.1's routed DEF and
+GDS byte for byte, and the partition's GDS, DEF, LEF and timing views as
+well. ``eco/base.sha256`` holds those checksums, from release 1.1's
+manifest, and the ECO stage stops unless the base matches them. The
+change itself stands in ``eco/`` as patches to the model, the RTL and the
+bench, which ``make eco-sources`` applies to a copy under ``build/eco``.
+We kept the frozen sources and patched a copy, rather than a copy of
+release 1.1's RTL beside a changed ``rtl/``, because the base must come
+from exactly the files and commands that built release 1.1, and the
+patches are what a reviewer of the ECO reads. Release 1.1 also stays
+buildable from its own commit.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``STATUS`` bit 3 (``CORE_LIVE``), in the specification, the interface,
+  the model, the RTL patch and the routed top.
+* A scripted ECO stage of the top flow (``make eco-final``): the patched
+  sources, the reference synthesis, the fan-in comparison, the spare gates
+  wired in on release 1.1's routed database, the touched nets routed with
+  every other net held, and the flow's final steps.
+* The top's sign-off configuration has a ``[frozen]`` table with release
+  1.1's routed DEF as its start and goals that no cell is added, removed,
+  resized or moved, takes the ECO's DEF, GDS and the patched RTL's
+  synthesized netlist, and plants four faults of the new logic.
+* The bench checks ``CORE_LIVE`` in the ``core_live`` case, which the
+  ``core_reset`` run goes on to, so the bench keeps twelve runs.
+* The own checks, the hand-off and CI take the patched top.
+* The bench is no longer locked with the specification's limits. Its SRAM
+  model, gate checker and ``tb/pending`` still are.
+* ``tb/pending`` drops the untried ECO and lists the snapshot toggle that
+  a core reset leaves behind (``snapshot_toggle``), which release 1.1 had
+  too.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r13)
+     - release 1.2 (r15)
+   * - top setup at SS, hold at FF (ps)
+     - +67.5, +10.5
+     - +67.6, +10.5
+   * - flat timing, worst setup at SS, hold at FF (ps)
+     - +34.7, +10.5
+     - +34.7, +10.5
+   * - top cells placed, sign-off count
+     - 16,533
+     - 16,533
+   * - top cells added, removed, resized, moved by the ECO
+     -
+     - 0, 0, 0, 0 (12 nets rerouted)
+   * - top wire length (um)
+     - 190,434
+     - 190,575
+   * - spare gates left, top
+     - 160
+     - 155
+   * - top power at TT (mW)
+     - 112.83
+     - 112.83
+   * - static IR drop, both levels, worst rail
+     - 1.16%
+     - 1.16%
+   * - idle power against full load
+     - 1.11%
+     - 1.11%
+   * - mutants caught at the top (all, control)
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20 (and 4 of 4 planted faults)
+
 Release 1.1
 -----------
 
