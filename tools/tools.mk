@@ -21,9 +21,16 @@ synthesize = SYNTH_TOP=$(1) SYNTH_RTL='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH
 # The layout flow runs its steps in this program, which reads OpenROAD's scripts.
 PNR_EXE := $(shell command -v $(LAYPNR))
 
-# The top's own settings of the layout program, sourced ahead of global placement.
-PNR_TOP_HOOKS := tools/top_layout.tcl
-PNR_TOP_VARIABLES := PRE_GLOBAL_PLACE_TCL=$(abspath $(PNR_TOP_HOOKS))
+# Each level's own settings of the layout program, sourced ahead of global placement.
+PNR_TERMS := tools/crosstalk_terms.tcl
+PNR_PART_HOOKS := tools/part_layout.tcl $(PNR_TERMS)
+PNR_PART_VARIABLES := PRE_GLOBAL_PLACE_TCL=$(abspath tools/part_layout.tcl)
+# At the top, global routing's repair runs without the crosstalk terms, around the flow's
+# own hooks of that stage.
+PNR_TOP_HOOKS := tools/top_layout.tcl tools/top_global_route.tcl tools/top_global_route_end.tcl $(PNR_TERMS)
+PNR_TOP_VARIABLES := PRE_GLOBAL_PLACE_TCL=$(abspath tools/top_layout.tcl) \
+	PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_global_route.tcl) \
+	POST_GLOBAL_ROUTE_TCL=$(abspath tools/top_global_route_end.tcl)
 
 # SIMULATION AND EQUIVALENCE
 SIM_THREADS ?= 2

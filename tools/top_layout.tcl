@@ -1,9 +1,9 @@
-# CROSSTALK REPAIR
-# The router's repair sharpens the edges of every net into or over a hardened block
-# against crosstalk, which no limit of this design asks for. At the top that was about
-# 2,600 buffers on the spine, so it is turned off here, ahead of timing-driven placement.
-# The setting is kept in the database for the later stages.
-set_signoff_parts -noise_cures 0
+# CROSSTALK TERMS
+# Repairs from timing-driven placement on see the delay that switching neighbours add
+# or take away. The router's blanket repair of every net into or over a hardened block
+# stays off (it took about 2,600 buffers on the spine), so only paths that miss with
+# crosstalk are repaired. The settings are kept in the database for the later stages.
+source [file join [file dirname [info script]] crosstalk_terms.tcl]
 
 # SPINE LAYERS
 # The spine's trunks go on the layers of the bus plan, and the repair estimates them
