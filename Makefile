@@ -23,10 +23,10 @@ PART_CHECKS := $(wildcard flow/scripts/check_*.tcl)
 PART_FLOORPLAN_HOOKS := $(addprefix flow/rpe_part/,outline.tcl macros.tcl pins.tcl pdn.tcl \
 	floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(PART_CHECKS)
 PART_GPLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl \
-	flow/rpe_part/global_place_checks.tcl $(PART_CHECKS)
+	flow/rpe_part/global_place_checks.tcl $(PART_CHECKS) $(PNR_PART_HOOKS)
 PART_PLACE_HOOKS := flow/scripts/scan_enable_slew.tcl flow/rpe_part/place_report.tcl $(PART_CHECKS)
 PART_CTS_HOOKS := flow/rpe_part/cts_setup.tcl flow/rpe_part/cts_repair.tcl flow/scripts/stage_report.tcl
-PART_GROUTE_HOOKS := $(addprefix flow/scripts/,global_route_report.tcl markers.tcl stage_report.tcl)
+PART_GROUTE_HOOKS := $(addprefix flow/scripts/,global_route_report.tcl markers.tcl stage_report.tcl clock_rule.tcl)
 PART_ROUTE_HOOKS := $(addprefix flow/scripts/,route_report.tcl markers.tcl stage_report.tcl) flow/rpe_part/fill_report.tcl
 PART_FINAL_HOOKS := flow/rpe_part/final_report.tcl flow/scripts/stage_report.tcl flow/scripts/gds_pins.py
 PART_VIEWS_SCRIPT := flow/scripts/views.tcl
@@ -39,7 +39,7 @@ PART_REPORTS = $(PART_BUILD)/work/reports/asap7/rpe_part/base
 # any threshold but the first.
 PART_FLOW_VARIABLES := PART_SDC=$(abspath $(PART_SDC)) PART_SHIFT_SDC=$(abspath $(PART_SHIFT_SDC)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
-	SDF*_75t_R SDF*_75t_SL DFF*_75t_R DFF*_75t_SL'
+	SDF*_75t_R SDF*_75t_SL DFF*_75t_R DFF*_75t_SL' $(PNR_PART_VARIABLES)
 part_flow = $(call flow_steps,$(PART_BUILD)/work,$(PART_CONFIG),$(1),$(PART_FLOW_VARIABLES))
 
 .PHONY: part-synth part-floorplan part-ci part-place part-cts part-global-route part-route part-final part-views
@@ -229,8 +229,8 @@ $(PART_VIEWS)/rpe_part_%.lib: $(PART_VIEWS)/rpe_part.sdc
 
 $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 
+include flow/sources.mk
 -include flow/rpe_top.mk
-include flow/rpe_top_eco.mk
 include flow/analyses.mk
 include flow/handoff.mk
 
@@ -337,12 +337,12 @@ ci-part: part-ci
 	signoff run signoff/rpe_part.toml --early $(PART_BUILD)/gplace.def \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part.early
 
-ci-early-top: eco-synth
-	signoff run signoff/rpe_top.toml --early $(ECO_BUILD)/synth.v \
+ci-early-top: top-synth
+	signoff run signoff/rpe_top.toml --early $(TOP_BUILD)/synth.v \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top.early
 
-ci-spine: eco-synth part-synth
-	python3 checks/spine_latency.py --top $(ECO_BUILD)/synth.v --part $(PART_BUILD)/synth.v
+ci-spine: top-synth part-synth
+	python3 checks/spine_latency.py --top $(TOP_BUILD)/synth.v --part $(PART_BUILD)/synth.v
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level, the partition first,
@@ -355,19 +355,18 @@ signoff: signoff-part signoff-top signoff-checks
 signoff-part: all
 	signoff run signoff/rpe_part.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: top-all eco-final signoff-part
+signoff-top: top-all signoff-part
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
 # Flat timing reads the parasitics that sign-off extracted at each level.
 signoff-checks: signoff-top
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
-	python3 checks/floorplan_check.py top $(ECO_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
-	python3 checks/spine_latency.py --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	python3 checks/floorplan_check.py top $(TOP_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
+	python3 checks/spine_latency.py --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	python3 checks/scan_shift $(PART_BUILD)/final/rpe_part.v
-	python3 checks/scan_shift $(ECO_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
+	python3 checks/scan_shift $(TOP_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
 	checks/reset_xsim
-	checks/flat_timing --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+	checks/flat_timing --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
-	checks/idle_power --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
-	$(MAKE) --no-print-directory eco-paths
+	checks/idle_power --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v

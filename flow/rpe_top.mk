@@ -1,7 +1,7 @@
 # TOP
 TOP_BUILD ?= build/rpe_top
-TOP_RTL ?= rtl/rpe_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/rpe_clock_gate.sv rtl/rpe_sync.sv \
-	rtl/rpe_test_gate.sv rtl/rpe_part.sv
+TOP_RTL ?= $(addprefix $(ECO_SOURCES)/rtl/,rpe_top.sv $(notdir $(sort $(wildcard rtl/top_*.sv))) \
+	rpe_clock_gate.sv rpe_sync.sv rpe_test_gate.sv rpe_part.sv)
 TOP_SDC := constraints/rpe_top.func.sdc
 TOP_SHIFT_SDC := constraints/rpe_top.shift.sdc
 TOP_CONFIG := flow/rpe_top/config.mk
@@ -117,8 +117,8 @@ doc/images/rpe_top_placed.png: $(TOP_BUILD)/place.png
 # CLOCK TREE AND ROUTING
 TOP_CTS_HOOKS := $(addprefix flow/rpe_top/,clock_tree.tcl cts_repair.tcl clock_report.tcl) \
 	flow/scripts/stage_report.tcl
-TOP_GROUTE_HOOKS := $(addprefix flow/rpe_top/,global_route_report.tcl \
-	clock_report.tcl spine_tracks.py) $(addprefix flow/scripts/,global_route_report.tcl markers.tcl \
+TOP_GROUTE_HOOKS := $(addprefix flow/rpe_top/,global_route_report.tcl route_rules.tcl spine_nets.tcl \
+	clock_report.tcl spine_tracks.py) flow/scripts/clock_rule.tcl $(PNR_TOP_HOOKS) $(addprefix flow/scripts/,global_route_report.tcl markers.tcl \
 	stage_report.tcl)
 TOP_ROUTE_HOOKS := $(addprefix flow/rpe_top/,route_report.tcl clock_report.tcl) \
 	$(addprefix flow/scripts/,route_report.tcl markers.tcl stage_report.tcl)

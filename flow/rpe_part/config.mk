@@ -98,12 +98,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers took about 40 ps off the insertion delay of a tree of RVT ones.
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Every SRAM input needs about 50 ps of hold at each corner, and the flat timing of the
-# top reads hold inside the partition a few ps worse than the partition alone.
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 5
+# The flat timing of the top reads hold inside the partition a few ps worse than the
+# partition alone. Crosstalk is in the repair's own timing, so the margin leaves it out.
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 45
 
 # GLOBAL ROUTE
+# Clock nets of 20 um and more are routed at twice the least spacing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_rule.tcl
+export RULE_MIN_SPAN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
 
 # DETAILED ROUTE

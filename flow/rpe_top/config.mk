@@ -118,10 +118,14 @@ export SOURCE_INPUTS = src_valid src_data[*]
 export SOURCE_OUTPUTS = src_ready
 export OUTPUT_INPUTS = out_ready
 export OUTPUT_OUTPUTS = out_valid out_data[*]
-export HOLD_SLACK_MARGIN = 10
+# Crosstalk is in the repair's own timing, so the margin leaves it out.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
+# Clock nets and spine trunks of 20 um and more are routed at twice the least spacing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_rules.tcl
+export RULE_MIN_SPAN = 20
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
 # DETAILED ROUTE

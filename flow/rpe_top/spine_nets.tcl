@@ -56,3 +56,40 @@ proc spine_nets {} {
     }
     return $nets
 }
+
+# SPINE TRUNKS
+# The spine nets with the buffer and inverter chains that repair put on them, followed in
+# both directions through cells of one input and one output.
+proc spine_trunks {} {
+    set spine [spine_nets]
+    set trunks [dict create]
+    set pending {}
+    foreach net [concat [dict get $spine broadcast] [dict get $spine return]] {
+        lappend pending $net
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set name [$net getName]
+        if {[dict exists $trunks $name]} continue
+        dict set trunks $name $net
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![repeater_cell [$inst getMaster]]} continue
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || ![$other isInputSignal] && ![$other isOutputSignal]} continue
+                if {[$next getSigType] ne "SIGNAL"} continue
+                lappend pending $next
+            }
+        }
+    }
+    return [dict values $trunks]
+}
+
+proc repeater_cell {master} {
+    if {[$master isBlock]} {
+        return 0
+    }
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
