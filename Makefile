@@ -370,3 +370,15 @@ signoff-checks: signoff-top
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
 	checks/idle_power --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	$(MAKE) --no-print-directory crosstalk
+
+# Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
+# level and flat.
+.PHONY: crosstalk
+crosstalk:
+	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
+		--top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
+		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
+		--part-lib '$(PART_BUILD)/views/rpe_part_{corner}.lib' \
+		--top-def $(TOP_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk

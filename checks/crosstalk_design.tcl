@@ -1,0 +1,83 @@
+# LIBRARIES
+set level $::env(XT_LEVEL)
+set mode $::env(XT_MODE)
+set corner $::env(XT_CORNER)
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set view [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib*]
+    if {[llength $view] != 1} {
+      error "no $corner view of $group $vt"
+    }
+    read_liberty [lindex $view 0]
+  }
+}
+# The SRAM view is typical only. It is read at every corner and derated by the
+# constraints (partition) or below (flat).
+read_liberty $nldm/fakeram_256x64.lib
+if {$level eq "top"} {
+  read_liberty $::env(XT_PART_LIB)
+}
+
+# NETLISTS
+set partition_names {u_part0 u_part1 u_part2 u_part3}
+switch $level {
+  part {
+    read_verilog $::env(XT_PART_NETLIST)
+    link_design rpe_part
+  }
+  top {
+    read_verilog $::env(XT_TOP_NETLIST)
+    link_design rpe_top
+    set partitions [get_cells $partition_names]
+    if {[llength $partitions] != 4 || [get_property [lindex $partitions 0] is_hierarchical] != 0} {
+      error "the partitions are not linked as timing views"
+    }
+  }
+  flat {
+    read_verilog $::env(XT_PART_NETLIST)
+    read_verilog $::env(XT_TOP_NETLIST)
+    link_design rpe_top
+    set partitions [get_cells $partition_names]
+    if {[llength $partitions] != 4 || [get_property [lindex $partitions 0] is_hierarchical] != 1} {
+      error "the partitions are not linked as netlists"
+    }
+  }
+  default {
+    error "unknown level $level"
+  }
+}
+
+# PARASITICS
+proc read_parasitics {top part args} {
+  if {$::level eq "part"} {
+    read_spef {*}$args $part
+  } else {
+    read_spef {*}$args $top
+  }
+  if {$::level eq "flat"} {
+    foreach partition $::partition_names {
+      read_spef {*}$args -path $partition $part
+    }
+  }
+  report_parasitic_annotation
+}
+read_parasitics $spef_top $spef_part {*}$spef_options
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(XT_SDC)
+
+# OpenSTA passes no clock edge through an integrated clock gate whose test enable is
+# held at 1, so in shift mode the test controls are left free, as in the flat timing.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_propagated_clock [all_clocks]
+# The top's constraints leave the SRAM margin to the partition views. Flat, the SRAMs
+# are timed as cells and get the partition's own 10% here.
+if {$level eq "flat"} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+}
+set checks [expr {$corner eq "SS" ? {max min} : {min}}]
