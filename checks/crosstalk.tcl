@@ -148,6 +148,7 @@ foreach delay $checks {
 # Stages of the launching clock and the data path count against setup where they grow
 # and against hold where they shrink. The capturing clock counts the other way round.
 set victims {}
+set stage_nets {}
 foreach entry $recorded {
   lassign $entry delay index start end through timed
   lassign $timed launch capture slack
@@ -172,12 +173,14 @@ foreach entry $recorded {
   set harmful {}
   foreach row [stages $launch $launch_plain] {
     lassign $row point net cell without delta
+    dict set stage_nets $net 1
     set part [expr {$point < $first ? "launch" : "data"}]
     puts [format "XT stage %s %d %s %s %s %.3f %.3f" [check_name $delay] $index $part $net $cell $without $delta]
     lappend harmful [list $net [expr {$sign * $delta}]]
   }
   foreach row [stages $capture $capture_plain] {
     lassign $row point net cell without delta
+    dict set stage_nets $net 1
     puts [format "XT stage %s %d capture %s %s %.3f %.3f" [check_name $delay] $index $net $cell $without $delta]
     lappend harmful [list $net [expr {-$sign * $delta}]]
   }
@@ -239,7 +242,10 @@ proc net_kind {name} {
   return "clock $clock sram $sram"
 }
 
-set described {}
+foreach net [dict keys $stage_nets] {
+  puts "XT kind $net [net_kind $net]"
+}
+
 foreach victim [lsort -unique $victims] {
   with_output_to_variable text {report_net_couplings -digits 4 $victim}
   set aggressors {}
