@@ -134,7 +134,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-final: $(TOP_FINAL)/rpe_top.gds doc/images/rpe_top_routed.png $(TOP_FINAL)/spare_tracks.txt
+top-final: $(TOP_FINAL)/rpe_top.gds doc/images/rpe_top_routed.png doc/images/rpe_top_spine.png \
+	$(TOP_FINAL)/spare_tracks.txt
 top-all: top-place top-final
 
 $(eval $(call content_hash,$(TOP_BUILD)/cts.hash,$(TOP_BUILD)/place.hash $(TOP_CONFIG) \
@@ -238,6 +239,24 @@ $(TOP_FINAL)/rpe_top.png: $(TOP_BUILD)/routed_picture.hash | $(TOP_FINAL)/rpe_to
 	$(call picture,$(TOP_FINAL)/rpe_top.def,$@,$(KIT_LEFS) $(TOP_PART_LEF))
 
 doc/images/rpe_top_routed.png: $(TOP_FINAL)/rpe_top.png
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# SPINE PICTURE
+# A stretch of the spine between the center and the north pair, 12 by 3 um, with M6 and M7
+# only. The trunks under the spine rule are drawn in M9's colour above them.
+TOP_SPINE_AREA := 88 300 100 303
+
+$(eval $(call content_hash,$(TOP_BUILD)/spine_picture.hash,$(TOP_BUILD)/final.hash flow/scripts/spine_picture.tcl,\
+	$(TOP_SPINE_AREA)))
+
+$(TOP_FINAL)/rpe_top_spine.png: $(TOP_BUILD)/spine_picture.hash | $(TOP_FINAL)/rpe_top.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/rpe_top.def PICTURE_PNG=$@ \
+		PICTURE_LEFS='$(KIT_LEFS) $(TOP_PART_LEF)' PICTURE_RULES=spine_trunk PICTURE_LAYERS='M6 M7' \
+		PICTURE_AREA='$(TOP_SPINE_AREA)' PICTURE_WIDTH=1200 \
+		openroad -exit -no_splash flow/scripts/spine_picture.tcl > $@.log 2>&1
+
+doc/images/rpe_top_spine.png: $(TOP_FINAL)/rpe_top_spine.png
 	mkdir -p $(dir $@)
 	cp $< $@
 
