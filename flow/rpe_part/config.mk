@@ -104,9 +104,10 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 45
 
 # GLOBAL ROUTE
-# Clock nets of 20 um and more are routed at twice the least spacing.
+# Clock and test control nets of 20 um and more are routed at twice the least spacing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_rule.tcl
 export RULE_MIN_SPAN = 20
+export RULE_TEST_PORTS = scan_en test_mode
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
 
 # DETAILED ROUTE

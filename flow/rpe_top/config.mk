@@ -123,9 +123,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
-# Clock nets and spine trunks of 20 um and more are routed at twice the least spacing.
+# Clock nets, test control nets and spine trunks of 20 um and more are routed at twice the
+# least spacing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_rules.tcl
 export RULE_MIN_SPAN = 20
+export RULE_TEST_PORTS = test_mode
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
 # DETAILED ROUTE
