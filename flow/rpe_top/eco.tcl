@@ -6,6 +6,8 @@ foreach library $::env(SLOW_LIB_FILES) {
 foreach library $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $library
 }
+# The flow's barred cells stay barred in this session too.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ROUTED DESIGN
 read_db $::env(ECO_SOURCE)
@@ -13,6 +15,15 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The technology LEF gives the cuts no resistance, so the extraction would take vias as
+# shorts. They get the platform's own via values from setRC.tcl, as sign-off's
+# extraction has them, so that the repair sees the wires that sign-off times.
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach {line layer kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $file]] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+}
+close $file
 
 # The extracted parasitics are written once and read into each corner, because the
 # extraction alone annotates only one of them.
