@@ -7,6 +7,14 @@ removed, moved or resized, the partition is release 1.1's, and the masks
 from V5 up are unchanged. These notes describe the change, how it was
 made, and what the next ECO needs.
 
+Release 1.3 lays the top out anew from the same patched sources, because
+its crosstalk fixes need cells (*Gouda-RPE release notes*, section
+*Release 1.3*). The ECO stage, its scripts and its ``[frozen]`` table
+therefore left the build with release 1.3. They stand in release 1.2's
+commit, a484d6d, from which ``make eco-final`` and ``make signoff`` still
+build release 1.2. The targets and file names below are those of that
+commit. The patches in ``eco/`` stay the sources of record of the top.
+
 Change request
 --------------
 
