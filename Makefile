@@ -377,6 +377,7 @@ signoff-checks: signoff-top
 .PHONY: crosstalk
 crosstalk:
 	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
+		--plain tools/crosstalk_plain.tcl --couplings tools/crosstalk_couplings.tcl \
 		--top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \

@@ -246,8 +246,9 @@ foreach net [dict keys $stage_nets] {
   puts "XT kind $net [net_kind $net]"
 }
 
+source $::env(XT_COUPLINGS)
 foreach victim [lsort -unique $victims] {
-  with_output_to_variable text {report_net_couplings -digits 4 $victim}
+  set text [net_couplings $victim]
   set aggressors {}
   foreach line [split $text "\n"] {
     if {[regexp {^  (\S+) ([0-9.eE+-]+)$} $line -> other value]} {

@@ -60,7 +60,30 @@ proc read_parasitics {top part args} {
       read_spef {*}$args -path $partition $part
     }
   }
-  report_parasitic_annotation
+  # A driver with loads but no parasitics, or with some, means a SPEF of another layout.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  puts $text
+  set loaded 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      puts "XT annotation partial $count"
+      set section partial
+    } elseif {[regexp {^Found (\d+) unannotated drivers} $line]} {
+      set section none
+    } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+          incr loaded
+        }
+      }
+    }
+  }
+  puts "XT annotation loaded $loaded"
 }
 read_parasitics $spef_top $spef_part {*}$spef_options
 
