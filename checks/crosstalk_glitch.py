@@ -496,8 +496,10 @@ def victims_of(view, design, level):
       inputs are all reset or test nets;
     sync: the D net of the first stage (meta_q) of every synchronizer that also has a sync_q stage;
     sram: the nets on the SRAM's clock pin and its ce_in and we_in pins;
-    spine (top only): nets on a D or Q pin of a u_station_down or u_station_up register, and nets
-      on a partition's bc_*, sync_rst_n or rt_* pin."""
+    spine (top only): the repeater chains of the spine, as the flow's trunk rule finds them:
+      forward from a station register's output or a partition's rt_* pin and backward from a
+      station register's D pin or a partition's bc_* or sync_rst_n pin, through buffers and
+      inverters only, leaving out a reached net that feeds a scan input or enable."""
     cells = view.liberty["cells"]
     classes = {name: set() for name in CLASSES}
 
@@ -570,11 +572,16 @@ def victims_of(view, design, level):
             classes["sync"].add(net)
 
     # SRAM controls and spine
+    forward_starts = set()
+    backward_starts = set()
     for instance, data in design.instances.items():
         model = model_of(data["cell"])
         if model is None:
             if data["cell"] == "rpe_part" and level == "top":
-                classes["spine"].update(net for pin, net in data["pins"].items() if SPINE_PART_PINS.match(pin))
+                for pin, net in data["pins"].items():
+                    if not SPINE_PART_PINS.match(pin):
+                        continue
+                    (forward_starts if pin.startswith("rt_") else backward_starts).add(net)
             continue
         if data["cell"].startswith("fakeram"):
             for pin, net in data["pins"].items():
@@ -582,8 +589,42 @@ def victims_of(view, design, level):
                     classes["sram"].add(net)
         if level == "top" and model["register"] and SPINE_STATIONS.match(instance):
             for pin, net in data["pins"].items():
-                if pin == "D" or model["pins"][pin]["direction"] == "output":
-                    classes["spine"].add(net)
+                if pin == "D":
+                    backward_starts.add(net)
+                elif model["pins"][pin]["direction"] == "output":
+                    forward_starts.add(net)
+
+    def scan_hop(net):
+        return any(pin in ("SI", "SE") for _, _, pin in design.nets.get(net, []))
+
+    def backward_through(net):
+        found = []
+        for instance, cell, pin in design.nets.get(net, []):
+            model = model_of(cell)
+            if model is None or buffer_like(model) != pin:
+                continue
+            found += [design.instances[instance]["pins"][name] for name, data in model["pins"].items()
+                      if data["direction"] == "input" and name in design.instances[instance]["pins"]]
+        return found
+
+    def forward_through(net):
+        found = []
+        for instance, cell, pin in design.nets.get(net, []):
+            model = model_of(cell)
+            if model is None or model["pins"][pin]["direction"] != "input":
+                continue
+            found += buffer_through(model, instance, pin)
+        return found
+
+    for starts, step in ((forward_starts, forward_through), (backward_starts, backward_through)):
+        seen = set(starts)
+        queue = list(starts)
+        while queue:
+            for reached in step(queue.pop()):
+                if reached not in seen and not scan_hop(reached):
+                    seen.add(reached)
+                    queue.append(reached)
+        classes["spine"].update(net for net in seen if net in design.nets)
     return classes
 
 
