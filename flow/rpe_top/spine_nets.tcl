@@ -58,33 +58,79 @@ proc spine_nets {} {
 }
 
 # SPINE TRUNKS
-# The spine nets with the buffer and inverter chains that repair put on them, followed in
-# both directions through cells of one input and one output.
+# The repeater chains of the spine: forward from a station register's output or a
+# partition's rt_* pin, and backward from a station register's data input or a
+# partition's bc_* or sync_rst_n pin, through buffers and inverters only. A net that a
+# chain reaches may have other loads, but the walk never leaves a chain through them,
+# and a reached net that feeds a scan input or enable is a scan hop, not a trunk.
 proc spine_trunks {} {
-    set spine [spine_nets]
-    set trunks [dict create]
-    set pending {}
-    foreach net [concat [dict get $spine broadcast] [dict get $spine return]] {
-        lappend pending $net
-    }
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        set name [$net getName]
-        if {[dict exists $trunks $name]} continue
-        dict set trunks $name $net
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {![repeater_cell [$inst getMaster]]} continue
-            foreach other [$inst getITerms] {
-                set next [$other getNet]
-                if {$next eq "NULL" || ![$other isInputSignal] && ![$other isOutputSignal]} continue
-                if {[$next getSigType] ne "SIGNAL"} continue
-                lappend pending $next
+    set block [ord::get_db_block]
+    set forward {}
+    set backward {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set station [regexp {^u_station_(down|up)\.} [$inst getName]]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [[$term getMTerm] getName]
+            if {[$master getName] eq $::env(PARTITION_MASTER)} {
+                if {[string match {rt_*} $pin]} {
+                    lappend forward $net
+                } elseif {[string match {bc_*} $pin] || $pin eq "sync_rst_n"} {
+                    lappend backward $net
+                }
+            } elseif {$station && $pin in {Q QN}} {
+                lappend forward $net
+            } elseif {$station && $pin eq "D"} {
+                lappend backward $net
             }
         }
     }
-    return [dict values $trunks]
+    set starts [concat $forward $backward]
+    set trunks [dict create]
+    foreach {pending direction} [list $forward forward $backward backward] {
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {[dict exists $trunks "$direction [$net getName]"]} continue
+            if {$net ni $starts && [scan_net $net]} continue
+            dict set trunks "$direction [$net getName]" $net
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {![repeater_cell [$inst getMaster]]} continue
+                if {$direction eq "forward" && [$term isInputSignal]} {
+                    set side [$inst getFirstOutput]
+                } elseif {$direction eq "backward" && [$term isOutputSignal]} {
+                    set side ""
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} {
+                            set side $input
+                        }
+                    }
+                } else {
+                    continue
+                }
+                if {$side ne "" && $side ne "NULL" && [$side getNet] ne "NULL"} {
+                    lappend pending [$side getNet]
+                }
+            }
+        }
+    }
+    set nets [dict create]
+    dict for {key net} $trunks {
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+proc scan_net {net} {
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] in {SI SE}} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc repeater_cell {master} {
