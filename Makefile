@@ -374,10 +374,13 @@ signoff-checks: signoff-top
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
 # level and flat.
+# Flat, it reads the top's hand-off constraints, whose port delays name the reference
+# registers of sign-off's top.
 .PHONY: crosstalk
-crosstalk:
+crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc
 	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
 		--plain tools/crosstalk_plain.tcl --couplings tools/crosstalk_couplings.tcl \
+		--flat-sdc '$(TOP_HANDOFF)/rpe_top.{mode}.sdc' \
 		--top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
