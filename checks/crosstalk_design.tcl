@@ -72,11 +72,11 @@ proc read_parasitics {top part args} {
     } elseif {[regexp {^Found (\d+) unannotated drivers} $line]} {
       set section none
     } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 0} {
-        set pin [get_ports -quiet $name]
+      # A top-level port is its own net's name, and has no pin to ask for its net.
+      if {[catch {get_nets -quiet -of_objects [get_pins -quiet $name]} nets] || ![llength $nets]} {
+        set nets [get_nets -quiet $name]
       }
-      foreach net [get_nets -quiet -of_objects $pin] {
+      foreach net $nets {
         if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
           incr loaded
         }
