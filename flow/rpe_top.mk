@@ -191,21 +191,25 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash | $(TOP_BUILD)/global_route.odb
 	$(call stage_summary,$(TOP_REPORTS)/route_report.txt,$(TOP_BUILD)/route)
 	$(top_summary)
 
-# The ECO stage repairs what the routed database still misses with extracted parasitics.
-# It leaves a database whose slacks meet its margins unchanged.
+# The ECO stage repairs what the routed database still misses with extracted parasitics,
+# hold first and then setup. It leaves a database whose slacks meet its margins unchanged.
 TOP_ECO_SCRIPT := flow/rpe_top/eco.tcl
 TOP_ECO_HOOKS := $(TOP_ECO_SCRIPT) flow/scripts/markers.tcl
 
 $(eval $(call content_hash,$(TOP_BUILD)/eco.hash,$(TOP_BUILD)/route.hash $(TOP_CONFIG) \
 	$(TOP_ECO_HOOKS) $(TOP_SDC),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))
 
+# $(call top_eco,PASS,SOURCE,RESULT) runs one pass of the stage.
+top_eco = $(call top_flow,run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco_$(1) \
+	ECO_PASS=$(1) ECO_SOURCE=$(abspath $(2)) ECO_RESULT=$(abspath $(3))) \
+	> $(TOP_BUILD)/eco_$(1).log 2>&1 || { tail -n 30 $(TOP_BUILD)/eco_$(1).log; exit 1; }
+
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash | $(TOP_BUILD)/route.odb
 	$(call stage_start,$(TOP_BUILD)/eco)
-	rm -f $@.new
-	$(call top_flow,run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SOURCE=$(abspath $(TOP_BUILD)/route.odb) ECO_RESULT=$(abspath $@.new)) \
-		> $(TOP_BUILD)/eco.log 2>&1 || { tail -n 30 $(TOP_BUILD)/eco.log; exit 1; }
-	cp $(TOP_REPORTS)/eco_report.txt $(TOP_BUILD)/
+	rm -f $@.new $(TOP_BUILD)/eco_hold.odb
+	$(call top_eco,hold,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/eco_hold.odb)
+	$(call top_eco,setup,$(TOP_BUILD)/eco_hold.odb,$@.new)
+	cat $(addprefix $(TOP_REPORTS)/eco_,hold_report.txt setup_report.txt) > $(TOP_BUILD)/eco_report.txt
 	mv $@.new $@
 	$(call stage_end,$(TOP_BUILD)/eco)
 	cat $(TOP_BUILD)/eco_report.txt

@@ -136,7 +136,10 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_report.tcl
 
 # ECO
 # The routed database is repaired where an extracted slack is under these margins (ps).
-export ECO_SETUP_MARGIN = 5
+# Setup with crosstalk on the gather's read multiplexers read 14 ps better on the stage's
+# own database and extraction than the crosstalk check reads on sign-off's (run record
+# r17), and the setup pass only sizes cells, so it keeps 20 ps.
+export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 5
 
 # FINAL

@@ -1,10 +1,12 @@
 # LIBRARIES
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $library
+# The stage runs twice, each pass with one corner loaded, as the crosstalk check times
+# the design: with both corners in one session, slack with crosstalk read up to 10 ps
+# better at SS and 4 ps better at FF. The hold pass loads the fast corner, and the setup
+# pass that follows loads the slow corner and mends what the hold buffers cost.
+set pass $::env(ECO_PASS)
+set libraries [expr {$pass eq "hold" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+foreach library $libraries {
+    read_liberty $library
 }
 # The flow's barred cells stay barred in this session too.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -25,18 +27,19 @@ foreach {line layer kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) 
 }
 close $file
 
-# The extracted parasitics are written once and read into each corner, because the
-# extraction alone annotates only one of them.
+# The extraction is written and read back, so that the timer takes its couplings.
 proc extracted_slack {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    set spef $::env(RESULTS_DIR)/5_4_eco_$::pass.spef
     write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    return [list [worst_slack -max -corner slow] [worst_slack -min -corner slow] \
-        [worst_slack -min -corner fast]]
+    read_spef $spef
+    return [list [worst_slack -max] [worst_slack -min]]
+}
+
+proc slack_line {when setup hold} {
+    set corner [expr {$::pass eq "hold" ? "FF" : "SS"}]
+    return [format "%-6s %-6s setup %s %.1f ps  hold %s %.1f ps" $::pass $when $corner $setup $corner $hold]
 }
 
 source $::env(FLOW_SCRIPTS)/markers.tcl
@@ -44,14 +47,16 @@ source $::env(FLOW_SCRIPTS)/markers.tcl
 # VIOLATIONS
 # The round works on the extracted wires. It starts only where a slack falls under its
 # margin, so a clean database passes through unchanged.
-lassign [extracted_slack] setup hold_slow hold_fast
-set report [open $::env(REPORTS_DIR)/eco_report.txt w]
-puts $report [format "before  setup SS %.1f ps  hold SS %.1f ps  hold FF %.1f ps" $setup $hold_slow $hold_fast]
+lassign [extracted_slack] setup hold
+set report [open $::env(REPORTS_DIR)/eco_${pass}_report.txt w]
+puts $report [slack_line before $setup $hold]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set block [ord::get_db_block]
+set setup_due [expr {$pass eq "setup" && $setup < $setup_margin}]
+set hold_due [expr {$pass eq "hold" && $hold < $hold_margin}]
 
-if {$setup < $setup_margin || min($hold_slow, $hold_fast) < $hold_margin} {
+if {$setup_due || $hold_due} {
     # REPAIR
     # Existing cells are locked, so that legalisation moves only the new and resized ones.
     set kept {}
@@ -63,10 +68,10 @@ if {$setup < $setup_margin || min($hold_slow, $hold_fast) < $hold_margin} {
     remove_fillers
     set before [llength [$block getInsts]]
     global_route -start_incremental
-    if {$setup < $setup_margin} {
+    if {$setup_due} {
         repair_timing -setup -setup_margin $setup_margin
     }
-    if {min($hold_slow, $hold_fast) < $hold_margin} {
+    if {$hold_due} {
         repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
     }
     dict for {name place} $kept {
@@ -107,22 +112,22 @@ if {$setup < $setup_margin || min($hold_slow, $hold_fast) < $hold_margin} {
             }
         }
     }
-    puts $report "cells   [dict size $changed] new, resized or moved; $rerouted nets rerouted"
+    puts $report [format "%-6s cells  %d new, resized or moved; %d nets rerouted" $pass [dict size $changed] $rerouted]
     set added [expr {[llength [$block getInsts]] - $before}]
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     set markers [count_markers $::env(REPORTS_DIR)/eco_drc.rpt]
-    lassign [extracted_slack] setup hold_slow hold_fast
-    puts $report [format "after   setup SS %.1f ps  hold SS %.1f ps  hold FF %.1f ps" $setup $hold_slow $hold_fast]
-    puts $report "cells   $added added, router violations $markers"
+    lassign [extracted_slack] setup hold
+    puts $report [slack_line after $setup $hold]
+    puts $report [format "%-6s cells  %d added, router violations %d" $pass $added $markers]
     if {$markers} {
         close $report
         error "ECO routing left $markers violations"
     }
 } else {
-    puts $report "no slack under the margins of $setup_margin ps (setup) and $hold_margin ps (hold); unchanged"
+    puts $report "$pass  no slack under the margin of [expr {$pass eq "setup" ? $setup_margin : $hold_margin}] ps; unchanged"
 }
 close $report
 write_db $::env(ECO_RESULT)
