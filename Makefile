@@ -26,7 +26,8 @@ PART_GPLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl \
 	flow/rpe_part/global_place_checks.tcl $(PART_CHECKS) $(PNR_PART_HOOKS)
 PART_PLACE_HOOKS := flow/scripts/scan_enable_slew.tcl flow/rpe_part/place_report.tcl $(PART_CHECKS)
 PART_CTS_HOOKS := flow/rpe_part/cts_setup.tcl flow/rpe_part/cts_repair.tcl flow/scripts/stage_report.tcl
-PART_GROUTE_HOOKS := $(addprefix flow/scripts/,global_route_report.tcl markers.tcl stage_report.tcl clock_rule.tcl)
+PART_GROUTE_HOOKS := $(addprefix flow/scripts/,global_route_report.tcl markers.tcl stage_report.tcl clock_rule.tcl) \
+	flow/rpe_part/route_rules.tcl
 PART_ROUTE_HOOKS := $(addprefix flow/scripts/,route_report.tcl markers.tcl stage_report.tcl) flow/rpe_part/fill_report.tcl
 PART_FINAL_HOOKS := flow/rpe_part/final_report.tcl flow/scripts/stage_report.tcl flow/scripts/gds_pins.py
 PART_VIEWS_SCRIPT := flow/scripts/views.tcl

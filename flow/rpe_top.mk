@@ -194,7 +194,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash | $(TOP_BUILD)/global_route.odb
 # The ECO stage repairs what the routed database still misses with extracted parasitics,
 # hold first and then setup. It leaves a database whose slacks meet its margins unchanged.
 TOP_ECO_SCRIPT := flow/rpe_top/eco.tcl
-TOP_ECO_HOOKS := $(TOP_ECO_SCRIPT) flow/scripts/markers.tcl
+TOP_ECO_HOOKS := $(TOP_ECO_SCRIPT) flow/scripts/markers.tcl flow/rpe_top/spine_nets.tcl
 
 $(eval $(call content_hash,$(TOP_BUILD)/eco.hash,$(TOP_BUILD)/route.hash $(TOP_CONFIG) \
 	$(TOP_ECO_HOOKS) $(TOP_SDC),$(PNR_VERSION) $(TOP_FLOW_VARIABLES)))

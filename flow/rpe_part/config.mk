@@ -104,8 +104,9 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 45
 
 # GLOBAL ROUTE
-# Clock and test control nets of 20 um and more are routed at twice the least spacing.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_rule.tcl
+# Clock and test control nets of 20 um and more are routed at twice the least spacing,
+# and the return pins are driven at drive four.
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/route_rules.tcl
 export RULE_MIN_SPAN = 20
 export RULE_TEST_PORTS = scan_en test_mode
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl

@@ -56,7 +56,30 @@ set block [ord::get_db_block]
 set setup_due [expr {$pass eq "setup" && $setup < $setup_margin}]
 set hold_due [expr {$pass eq "hold" && $hold < $hold_margin}]
 
-if {$setup_due || $hold_due} {
+# TRUNK DRIVERS
+# A driver of drive one holds a short trunk net at its rail through about 9 kOhm, and on
+# the nets beside the stations that let the summed coupled noise of 20 to 150 neighbours
+# over the SLVT inverter's margin. In the setup pass, which then mends what it costs,
+# every inverter that drives a spine trunk net gets drive two at least and every buffer
+# drive four.
+source $::env(TOP_FLOW)/spine_nets.tcl
+set weak {}
+if {$pass eq "setup"} {
+    foreach net [spine_trunks] {
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal] || [[$term getInst] isDoNotTouch]} continue
+            set master [[$term getInst] getMaster]
+            if {[regexp {^INV(x1|xp33|xp67)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+                lappend weak [$term getInst] INVx2_$flavour
+            } elseif {[regexp {^BUFx(2|3)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+                lappend weak [$term getInst] BUFx4_$flavour
+            }
+        }
+    }
+    puts $report [format "%-6s trunk  %d weak drivers on spine trunks" $pass [expr {[llength $weak] / 2}]]
+}
+
+if {$setup_due || $hold_due || [llength $weak]} {
     # REPAIR
     # Existing cells are locked, so that legalisation moves only the new and resized ones.
     set kept {}
@@ -68,6 +91,9 @@ if {$setup_due || $hold_due} {
     remove_fillers
     set before [llength [$block getInsts]]
     global_route -start_incremental
+    foreach {inst master} $weak {
+        replace_cell [$inst getName] $master
+    }
     if {$setup_due} {
         repair_timing -setup -setup_margin $setup_margin
     }
