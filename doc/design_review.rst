@@ -12,7 +12,10 @@ section named. Rows 19 to 25 came from a review of the first full pass
 26 to 28 from a review of release 1.0 with one clean-checkout sign-off.
 Rows 29 and 30 are release 1.2's change request and its method, and rows 31
 to 39 came from a review of release 1.2 (specification text, patch, ECO
-stage, bench and constraints) before its clean-checkout sign-off. The plan
+stage, bench and constraints) before its clean-checkout sign-off. Rows 40
+to 47 are release 1.3's crosstalk analysis and its fixes by class, and rows
+48 to 53 came from a review of release 1.3 (check, glitch model, routing
+rules, flow and documents) before its clean-checkout sign-off. The plan
 was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
@@ -445,6 +448,143 @@ fail from the plan's numbers.
        signoff`` runs it after the top's sign-off.
      - ``make eco-paths``.
      - run record r15
+   * - 40
+     - Sign-off's timing reads every coupling capacitance as grounded and
+       has no glitch analysis, so release 1.2 was signed off with no
+       reading of crosstalk. With the layout program's crosstalk terms its
+       flat setup at SS was −177.4 ps and its hold at FF −15.8 ps, and 83
+       listed nets read more coupled noise than the kit's inverter margin.
+     - high
+     - ``checks/crosstalk`` times both levels and flat in both modes with
+       the terms, a plain bound beside them, and a glitch bound against the
+       kit's own margin, from sign-off's extraction, which keeps the
+       couplings. It runs in ``make signoff`` (*Gouda-RPE signal
+       integrity*).
+     - ``checks/crosstalk`` and its self-test (tripled couplings).
+     - run record r16
+   * - 41
+     - The spine trunks, driven by single inverters of drive one and two
+       through 15 to 17 fF beside the next trunk, slowed by up to 132 ps a
+       stage, and 81 of them read more coupled noise than the threshold.
+     - high
+     - Trunk nets of 20 um and more keep twice the least spacing on M5 to
+       M7, and the repairs see crosstalk, so the trunks' drivers are sized
+       where a path misses.
+     - ``checks/crosstalk``, class *spine trunk*; the spine picture.
+     - run records r17, r18
+   * - 42
+     - Repair that reads coupling as ground cannot see the channel and
+       partition-internal paths that crosstalk takes below zero (up to
+       138 ps a stage).
+     - high
+     - The crosstalk terms are on in every repair from timing-driven
+       placement on, at both levels. The router's blanket repair of nets
+       into or over a partition stays off.
+     - ``checks/crosstalk``, classes *channel* and *partition internal*.
+     - run record r17
+   * - 43
+     - Timed flat, the partition's internal paths lost another 20 to 40 ps
+       with crosstalk (partition alone +25.1 ps, flat −17.1 ps), because
+       the terms put the crosstalk of the top's long clock path onto the
+       launching register's output arc, with no credit for the path that
+       launch and capture share.
+     - high
+     - The partition keeps 45 ps of setup margin with crosstalk in.
+     - ``checks/crosstalk``, flat.
+     - run record r17
+   * - 44
+     - With the terms on estimated global routes, the top's global-route
+       hold repair put 985 buffers on 20 endpoints, most on the return
+       trunks, without moving its worst slack for 18 rounds.
+     - medium
+     - That stage's repair runs without the terms. The routed repair stage
+       closes crosstalk on extracted wires.
+     - Cell counts by stage and class (``added_by_class.py``).
+     - run record r17
+   * - 45
+     - The routed repair stage read no via resistance, barred no cell, and
+       timed setup in a session with both corners, which read setup with
+       crosstalk up to 10 ps better than one corner. It put ``HB1xp67``
+       cells on a scan input path (−51 ps) and left setup at the top at
+       −8.8 ps with crosstalk.
+     - medium
+     - The stage sets the platform's via resistances as sign-off does, bars
+       the flow's cells, and runs as a hold pass in each mode with both
+       corners, then a setup pass with the slow corner alone.
+     - ``checks/crosstalk``, top.
+     - run record r17
+   * - 46
+     - The top's ``test_mode`` branch to the partitions (BUFx3, 18 of 28 fF
+       coupled) read 315 mV of coupled noise at SS.
+     - medium
+     - The ``test_mode`` nets of 20 um and more at the top, and the
+       ``scan_en`` and ``test_mode`` nets in the partition, keep twice the
+       least spacing.
+     - ``checks/crosstalk``, glitch class *test*.
+     - run record r17
+   * - 47
+     - The spine rule on M4 to M7 overflowed global routing beside the
+       partitions' pins, where M4 holds them and the return branches.
+     - low
+     - The rule covers M5 to M7.
+     - Global route overflow in the top's stage summary.
+     - run record r17
+   * - 48
+     - Every flop of the partition is LVT and the top has SLVT receivers,
+       but the glitch threshold was the RVT inverter's (274.8 mV at SS
+       against 232.5 mV for SLVT).
+     - medium
+     - The threshold is the lowest of the three flavours' margins at each
+       corner.
+     - ``checks/noise_margin.py``.
+     - run record r18
+   * - 49
+     - The trunk rule counted any station pin but the clock, so it also
+       spaced 61 nets of the ``scan_en`` tree and 57 nets of side logic,
+       and the check and the glitch analysis each classed trunks by rules
+       of their own.
+     - medium
+     - One rule in all three: the repeater chains forward from a station's
+       output or an ``rt_*`` pin and backward from a station's D pin or a
+       ``bc_*`` or ``sync_rst_n`` pin, without scan hops.
+     - ``checks/crosstalk``, victims by class.
+     - run record r18
+   * - 50
+     - A SPEF of another layout timed without an error (855 loaded drivers
+       without parasitics), and one without couplings passed the glitch
+       analysis.
+     - medium
+     - The check stops on a loaded driver without parasitics, a partly
+       annotated one, or a SPEF without couplings.
+     - A run with release 1.2's partition SPEF on release 1.3's netlist
+       stops with exit 2.
+     - run record r17
+   * - 51
+     - Flat, the top's constraints took their port delays from the mean
+       clock arrival over every register of the engine, 19 ps earlier at SS
+       than over the top's own registers that sign-off uses, and flat hold
+       on ``out_ready`` read −10.3 ps with crosstalk.
+     - medium
+     - The flat sessions of the crosstalk check read the top's hand-off
+       constraints, which name sign-off's reference register for each port.
+       ``checks/flat_timing`` keeps the top's own constraints, as in every
+       release before.
+     - ``checks/crosstalk``, flat.
+     - run record r17
+   * - 52
+     - The coupling report of a victim is a command of the layout program
+       alone, and stood in the check's own script.
+     - low
+     - It is in a hook in ``tools/``.
+     - none
+     - none
+   * - 53
+     - The README still described the removed ECO targets, and the signal
+       integrity notes cited a release note that did not exist yet.
+     - low
+     - Both were written for release 1.3.
+     - none
+     - none
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section

@@ -62,14 +62,17 @@ commit. ``make release-manifest`` copies the manifest to
   only in its date line, so the parasitics change their checksums with
   every sign-off. The constraint and netlist files that ``make handoff``
   writes from these were built once for each release, in r11 and r13, and
-  not compared. In release 1.2 the partition's views are release 1.1's,
-  byte for byte, and the top's GDS, DEF and netlist are the output of the
-  metal-only ECO on release 1.1's routed top (*Gouda-RPE metal-only ECO*).
+  not compared. Release 1.3 lays both levels out anew, the top from the
+  patched sources of release 1.2, and its views come from run record r18.
 
 The partition's Liberty views leave out the 5% derates and the source
 latency of its clock pin, so the level above applies them once. Timing
 inside a partition is not in those views. Flat timing with both levels'
 parasitics is the project's own check (``checks/flat_timing``).
+
+Neither the views nor sign-off's timing carry crosstalk. The project's own
+reading, flat and at each level, and the routing rules that a level above
+must keep are in *Gouda-RPE signal integrity*, section *For integration*.
 
 Outline and pins
 ----------------
@@ -355,10 +358,10 @@ netlist the spares of a partition are ``u_partN/spare_...``.
 
 The kit has no two-input multiplexer, so the XOR gate takes its place.
 The engine holds 800 spare cells, 640 of them in the four partitions (run
-record r12). Release 1.2 wires five gates of ``spare_ahb`` into the
-register slave's read path (*Gouda-RPE metal-only ECO*), so that cluster
-keeps a NAND2, the BUF, the AOI22, the XOR2 and the scan flop, and every
-other cluster keeps all ten.
+record r12). Release 1.2 wired five gates of ``spare_ahb`` into the
+register slave's read path (*Gouda-RPE metal-only ECO*). Release 1.3
+synthesizes that logic with the rest of the top and places fresh spares,
+so every cluster keeps all ten again.
 
 * Every gate input is tied to the cluster's tie cell (net
   ``spare_CLUSTER_low``) and every output is open. Gates and ties are
@@ -566,9 +569,9 @@ cluster.
 An ECO reaches a spare from M2 up. ``make top-final`` counts the tracks
 over ``spare_ahb_nand2`` in the routed top that no wire, via, pin, supply
 or obstruction comes within half a pitch of
-(``build/rpe_top/final/spare_tracks.txt``, run record r12).
+(``build/rpe_top/final/spare_tracks.txt``, run record r18).
 
-.. list-table:: Tracks over ``spare_ahb_nand2`` (91.96, 373.41 um)
+.. list-table:: Tracks over ``spare_ahb_nand2`` (92.02, 376.11 um)
    :header-rows: 1
 
    * - layer
@@ -579,17 +582,17 @@ or obstruction comes within half a pitch of
    * - M2
      - horizontal
      - 8
-     - 3
      - 5
+     - 3
    * - M3
      - vertical
      - 9
-     - 0
-     - 9
+     - 1
+     - 8
    * - M4
      - horizontal
-     - 5
-     - 0
+     - 6
+     - 1
      - 5
    * - M5
      - vertical

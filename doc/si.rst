@@ -1,0 +1,414 @@
+Gouda-RPE signal integrity
+==========================
+
+Gouda-RPE runs its longest wires side by side: the 48-bit broadcast and the
+four return buses share the 22 um spine for most of its 414 um, and the
+partitions' own channels between the SRAM columns are dense. Sign-off's
+timing reads every coupling capacitance of its extraction as a grounded one,
+and it has no glitch analysis, so neither the slowing of a late edge nor the
+hastening of an early one by a switching neighbour shows in its slacks. The
+project's own check, ``checks/crosstalk``, supplies that reading for release
+1.3 at both levels and flat across them. These notes give its extraction and
+models, the results by class before and after the fixes, the fixes, what is
+left, and what an integrator must keep.
+
+Extraction
+----------
+
+The check reads sign-off's own SPEF of each level (``build/signoff/LEVEL/
+parasitics``). Sign-off extracts with the platform's rules and the kit's via
+resistances, and keeps every coupling of 0.1 fF or more between its two nets
+as a ``*CAP`` entry that names both. The partition's file of release 1.3
+holds 492,188 such entries and the top's 597,546 (run record r18). The
+three corner files are the same bytes, because the platform's rules hold one
+RC model. Flat, the partition's file is read at each of ``u_part0`` to
+``u_part3``.
+
+The two extractions are made apart, so the coupling between a top wire over a
+partition and the partition's own wires is in neither file. The partition
+routes on M1 to M5 and the top uses M6 and M7 over it, with the partition's
+M5 supply straps under them.
+
+Delay
+-----
+
+The main reading is the layout program's timing with its crosstalk terms
+(``tools/crosstalk_terms.tcl``), which slows late edges and hastens early
+ones by each net's coupling to neighbours whose timing windows meet its own,
+at the coupling that sign-off extraction gives. Every other term of that
+timing stays off, so a slack with the terms differs from the plain one by
+crosstalk alone. The check times each level and mode at SS for setup and at
+SS, TT and FF for hold, with the design's uncertainty and its 5% derates,
+once plain and once with the terms. It then times the worst 200 endpoints of
+each side again through the same pins without the terms, to find the delta
+of every stage.
+
+Flat, the sessions read the top's hand-off constraints, which name for each
+port the reference register that sign-off's top took at the mean clock
+arrival. The top's own constraints would take that mean over every register
+of the engine, the partitions' among them, which sat 19 ps earlier at SS
+(run record r17).
+
+A plain bound is timed beside it in OpenSTA: every coupling doubled for
+setup, and none for hold. The bound ignores timing windows, so it assumes
+every neighbour switches the wrong way at the same instant on the late side.
+Its early side is not a bound, because a neighbour that moves the same way
+can hasten an edge by more than grounding the coupling removes. The check
+therefore judges by the terms and prints the bound for comparison.
+
+The two readings disagree in a way that matters. The terms change no clock
+stage. The crosstalk on a launching register's clock path lands instead on
+its clock-to-output arc, and gets no credit for the clock path that launch
+and capture share. On paths with long top-level clock wires, such as a
+partition's internal paths timed flat, the terms therefore read worse than
+the doubled-coupling bound (release 1.2, flat setup: −177.4 ps against
+−134.3 ps). We kept the terms as the verdict, since they are the more
+pessimistic reading where it counts.
+
+Glitch
+------
+
+A glitch is judged on the nets where one is a functional fault: every clock
+net, the resets with their synchronizers and the nets that leave them,
+``scan_en`` and ``test_mode`` with their trees, the inputs of the
+clock-domain synchronizers, the SRAMs' clock, enable and write pins, and the
+spine trunks. ``checks/crosstalk_glitch.py`` finds them by rule from the
+netlists. A spine trunk is a net of the repeater chains that run forward
+from a station register's output or a partition's ``rt_*`` pin and backward
+from a station register's D pin or a partition's ``bc_*`` or ``sync_rst_n``
+pin, through buffers and inverters only, without scan hops. The layout's
+trunk rule, the check's classes and the glitch victims all take this
+definition. Flat, each partition boundary net is one net, top and partition
+parts joined.
+
+Each victim is taken as quiet, held at its rail by its driver, seen as a
+resistance R from the driver's Liberty tables (the steepest slope of delay
+with load at the smallest input slew, over ln 2). Each aggressor couples C_c
+and switches with a ramp t_r from its own driver's tables at its own load,
+the faster edge. One aggressor gives a peak of
+V = Vdd · (R·C_c / t_r) · (1 − exp(−t_r / (R·C_v))), with C_v the victim's
+whole capacitance, and the peaks of all aggressors are added as if they
+switched together. That is a bound, without timing windows.
+
+The threshold is the kit's own: the smaller DC noise margin,
+min(V_IL, Vdd − V_IH) at the unity-gain points of the transfer curve, of the
+kit's INVx1 in each of its three threshold flavours, from a DC sweep in
+ngspice with the kit's transistor netlists and BSIM-CMG models at each
+corner's Liberty voltage and temperature (``checks/noise_margin.py``, which
+writes ``checks/noise_margin.json``). Receivers of every flavour stand on
+the listed nets, so the lowest binds, which is SLVT's at every corner.
+
+.. list-table:: Glitch threshold, lowest of the three flavours
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - LVT
+     - RVT
+     - SLVT, the threshold
+   * - SS, 100 C
+     - 0.63 V
+     - 258.3 mV
+     - 274.8 mV
+     - 232.5 mV (36.9%)
+   * - TT, 25 C
+     - 0.70 V
+     - 284.4 mV
+     - 312.3 mV
+     - 259.4 mV (37.1%)
+   * - FF, 0 C
+     - 0.77 V
+     - 304.9 mV
+     - 333.5 mV
+     - 281.0 mV (36.5%)
+
+The margin is a DC one, with no filtering by the receiver's pulse width, and
+a net fails when its summed peak exceeds it.
+
+Results
+-------
+
+Release 1.2 failed the check at every level (run record r16). Release 1.3
+passes it at both levels and flat, in both modes (run records r17 and r18).
+
+.. list-table:: Worst slack with crosstalk (ps), release 1.2 (r16) and 1.3 (r18)
+   :header-rows: 1
+
+   * - level, mode
+     - check
+     - 1.2 plain
+     - 1.2 with terms
+     - 1.3 plain
+     - 1.3 with terms
+     - 1.3 bound
+   * - part, func
+     - setup SS
+     - +28.1
+     - -26.1
+     - +89.8
+     - +70.3
+     - +78.9
+   * - part, func
+     - hold, worst (FF / FF)
+     - +10.9
+     - +0.6
+     - +7.8
+     - +7.1
+     - +6.4
+   * - part, shift
+     - setup SS
+     - +6751.2
+     - +6634.5
+     - +6716.4
+     - +6634.9
+     - +6713.6
+   * - part, shift
+     - hold, worst (FF / FF)
+     - +10.9
+     - +0.6
+     - +7.8
+     - +7.1
+     - +6.4
+   * - top, func
+     - setup SS
+     - +67.5
+     - -208.5
+     - +77.8
+     - +9.4
+     - +58.8
+   * - top, func
+     - hold, worst (FF / FF)
+     - +10.5
+     - -22.3
+     - +11.5
+     - +9.4
+     - +11.1
+   * - top, shift
+     - setup SS
+     - +252.6
+     - +22.5
+     - +277.9
+     - +233.8
+     - +255.1
+   * - top, shift
+     - hold, worst (FF / SS)
+     - +10.5
+     - -24.8
+     - +33.0
+     - +4.4
+     - +32.2
+   * - flat, func
+     - setup SS
+     - +28.1
+     - -177.4
+     - +80.5
+     - +27.1
+     - +58.8
+   * - flat, func
+     - hold, worst (FF / FF)
+     - +10.5
+     - -16.0
+     - +7.8
+     - +6.8
+     - +9.8
+   * - flat, shift
+     - setup SS
+     - +252.6
+     - +27.4
+     - +277.9
+     - +236.4
+     - +255.1
+   * - flat, shift
+     - hold, worst (FF / FF)
+     - +10.5
+     - -18.5
+     - +7.8
+     - +6.3
+     - +9.8
+
+.. list-table:: Glitch, nets over the threshold at SS / TT / FF
+   :header-rows: 1
+
+   * - level
+     - listed nets, 1.2 / 1.3
+     - release 1.2 (r16)
+     - release 1.3 (r18)
+   * - part
+     - 589 / 564
+     - 1 / 1 / 0 (worst 40.2%)
+     - 0 / 0 / 0 (worst 34.9%)
+   * - top
+     - 2311 / 2339
+     - 254 / 217 / 186 (worst 61.1%)
+     - 0 / 0 / 0 (worst 36.9%)
+   * - flat
+     - 4648 / 4576
+     - 251 / 207 / 174 (worst 61.1%)
+     - 0 / 0 / 0 (worst 36.9%)
+
+The worst listed net of release 1.3, a spine trunk at the top, peaks just
+under the SLVT margin at SS, so the glitch bound holds with little to spare
+there.
+
+By class
+~~~~~~~~
+
+The check classes every victim on its worst 20 paths a side, with its
+largest aggressors. The worst stage delta of each class:
+
+.. list-table:: Worst stage delta by class (ps)
+   :header-rows: 1
+
+   * - class
+     - release 1.2 (r16)
+     - release 1.3 (r18)
+   * - spine trunk
+     - +131.9 net2844 (top func SS setup)
+     - none
+   * - channel
+     - +138.5 _00482_ (top func SS setup)
+     - +88.9 _00713_ (top shift SS setup)
+   * - partition internal
+     - +112.0 _01981_ (part shift SS setup)
+     - +63.6 net363 (part shift SS setup)
+   * - clock
+     - +0.0 clknet_leaf_60__06326_ (top func SS setup)
+     - +0.0 u_part3/clknet_leaf_79_clk (flat func SS setup)
+   * - SRAM pin
+     - -23.4 _04649_ (part shift FF hold)
+     - none
+   * - over a partition
+     - -21.1 net3258 (top shift SS hold)
+     - none
+
+* **Spine trunks.** In release 1.2 the broadcast trunks, driven by single
+  inverters of one or two drive through 15 to 17 fF, slowed by up to 132 ps
+  a stage, and the path from the down station into the south pair missed
+  setup by 177 ps flat. Against the SLVT margin, 244 trunk nets read more
+  coupled noise than the threshold flat at SS. After the spacing rule, the
+  last ones over it were short trunk pieces beside the stations behind
+  inverters of drive one (up to 39.9% of the supply) and return trunks
+  behind the partition's BUFx2 at the pins (37.5%).
+* **Channel nets.** The top's other wires beside the trunks took up to
+  138 ps a stage in release 1.2. They are fixed with the trunks and by
+  repair, and the gather's read multiplexers set the top's worst setup with
+  crosstalk.
+* **Partition internal.** Up to 112 ps a stage, mostly on the launching
+  register's clock-to-output arc. Timed flat, each partition's internal paths
+  lose another 20 to 40 ps to the top's clock path, which the partition
+  alone cannot see (run record r17).
+* **Clock.** The terms move no clock stage (above). No clock net came near
+  the glitch threshold in either release (at most 31% of the supply).
+* **SRAM pins.** Hold into the SRAMs' inputs lost up to 23 ps at FF in
+  release 1.2. Every SRAM control pin stays under a third of the supply.
+* **Nets over a partition.** The worst, a scan input branch, lost 21 ps of
+  hold at SS in release 1.2, mostly through its own wire. The coupling
+  across the levels is not extracted (above).
+* **Test controls.** The partition's test trees reached 40.2% of the supply
+  in release 1.2, and the top's ``test_mode`` branch to the partitions
+  (BUFx3, 18 fF of its 28 fF coupled to 178 neighbours) read 315 mV at SS on
+  the first layout of release 1.3.
+* **Resets.** The reset trunk to the partitions' ``sync_rst_n`` read 53% of
+  the supply in release 1.2 (INVx4, 30.6 of 39.6 fF coupled). It is a spine
+  trunk and takes its rules.
+
+Fixes
+-----
+
+Each fix was judged from the paths and the layout of the class, not by the
+router's blanket repair against crosstalk, which in release 1.1 put about
+2,600 buffers on every net into or over a partition and stays off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fix
+     - nets and cells
+   * - spine trunks
+     - A trunk net that spans 20 um or more keeps twice the least spacing on
+       M5 to M7, where the trunks run along the spine and the broadcast
+       branches run to the partitions (``flow/rpe_top/route_rules.tcl``).
+       M4, which holds the partitions' pins, keeps the least spacing,
+       because the rule there overflowed beside the pins.
+     - 454 trunk nets at global route, 474 in the routed DEF
+   * - spine trunks, glitch
+     - Every inverter that drives a trunk net has drive two at least and
+       every buffer drive four, set in the top's routed repair stage
+       (``flow/rpe_top/eco.tcl``), and the partition drives its ``rt_*``
+       pins with buffers of drive four, kept by dont_touch
+       (``flow/rpe_part/route_rules.tcl``).
+     - 345 inverters and buffers resized at the top; 35 buffers at the partition's ``rt_*`` pins
+   * - spine trunks, channel nets, partition internal
+     - Repair sees crosstalk: the crosstalk terms are on in every repair from
+       timing-driven placement on at both levels (``tools/part_layout.tcl``,
+       ``tools/top_layout.tcl``), so drivers are sized and paths rebuffered
+       only where a path misses with crosstalk in.
+     - the top adds 3,238 cells against 2,431 in release 1.2; the partition places 17,022 cells against 17,017
+   * - clock
+     - Every clock net of 20 um or more keeps twice the least spacing at both
+       levels (``flow/scripts/clock_rule.tcl``).
+     - 67 clock nets at the top, 50 in the partition, beside the clock trunk's own rule
+   * - test controls
+     - The nets of the ``scan_en`` and ``test_mode`` trees of 20 um or more in
+       the partition, and of ``test_mode`` at the top, keep twice the least
+       spacing.
+     - 70 nets in the partition, 1 at the top (3 in the routed DEF)
+   * - partition internal, timed flat
+     - The partition keeps 45 ps of setup margin with crosstalk in, for the
+       top's clock path that lands on its launching registers flat.
+     - no cells of its own: the partition placed 17,041 cells with it and
+       17,059 without (run record r17)
+   * - hold, both levels
+     - The hold margins that stood in part for crosstalk come down, since
+       the repair now sees it: 15 to 8 ps in the partition, 10 to 5 ps at the
+       top. At the top, global routing's repair runs without the terms,
+       because on estimated coupling it put 985 hold buffers on 20
+       endpoints.
+     - hold buffers: partition 870 against 1,029 in release 1.2, top 874 against 403
+   * - top, routed
+     - The routed repair stage reads the kit's via resistances, as sign-off
+       extracts them, bars the flow's barred cells, and runs a hold pass at
+       FF and then a setup pass at SS with 20 ps of margin, each with one
+       corner loaded, as the check times.
+     - 289 hold buffers at FF, then 364 cells resized at SS, 0 router violations
+
+Every fix needs cells or a change of routing rules before global routing, so
+both levels were laid out anew from release 1.2's sources of record, not
+patched in metal (*Gouda-RPE release notes*, section *Release 1.3*).
+
+Not covered
+-----------
+
+* The coupling between the top's wires over a partition and the partition's
+  own wires, since the two levels are extracted apart.
+* Crosstalk on the clock tree itself, which the terms carry to the launching
+  register's output arc instead, without common-path credit.
+* Timing windows in the glitch bound, and the receiver's filtering of short
+  pulses.
+* The SRAM's views are typical only, at every corner.
+* Sign-off's routing check holds ruled nets to the LEF's spacing, not to
+  their rule, and no own check measures the doubled spacing. The spine
+  picture (``doc/images/rpe_top_spine.png``) shows it on a stretch of the
+  spine.
+
+For integration
+---------------
+
+* The partition's timing views carry no crosstalk. A level that places the
+  partition must time it flat with crosstalk, as ``checks/crosstalk`` does,
+  and leave the partition's internal paths room for the clock path that it
+  adds. Release 1.3's partition keeps at least 70 ps of setup
+  with crosstalk in, alone.
+* Nothing may route over a partition below M6, and top wires over it are
+  unextracted against its M5 straps and wires.
+* The spine trunks keep twice the least spacing on M5 to M7, and the clock
+  and ``test_mode`` nets of 20 um or more twice the least spacing on every
+  layer. A change of the spine's routing must keep those rules, and the
+  trunks' drivers their drive.
+* The partition's boundary nets: the broadcast inputs and ``sync_rst_n`` are
+  registered at the pins behind input buffers, and the return outputs
+  ``rt_*`` leave from registers through buffers of drive four, so each
+  crossing has one top wire of the trunk between two buffered ends. A top
+  that drives the broadcast pins must give them drivers of its own of
+  drive two at least.
