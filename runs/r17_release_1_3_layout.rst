@@ -5,8 +5,10 @@ Both levels were laid out anew, the top from release 1.2's patched sources,
 and each fix of *Gouda-RPE signal integrity* was judged on the layout it
 gave. Layouts ran at six threads a stage. Intermediate layouts were judged
 with the crosstalk terms in single-corner sessions on the flow's own or
-sign-off's extraction; the figures of the final layouts are those of the
-clean-checkout run, run record r18.
+sign-off's extraction. The final layouts were signed off in the working
+build (partition SIGNOFF PASS; top 30 passed with only ``record`` failing,
+since ``runs/signoff.csv`` still held the first layout's figures), and the
+clean-checkout run of run record r18 gave the same layouts again.
 
 Partition
 ---------
@@ -38,10 +40,14 @@ Partition
      - 17,041 (1,445)
      - +89.5 / +67.4
      - +7.6
-   * - test controls at twice the spacing (final)
+   * - test controls at twice the spacing
      - 17,001 (1,414)
-     - see r18
-     - see r18
+     - +89.6 / +70.0
+     - +7.1
+   * - return pins at drive four (final)
+     - 17,022 (1,426)
+     - +89.8 / +70.3
+     - +7.1
 
 With the terms in its repairs and the hold margin of 15 ps, the partition's
 clock tree stage reported the margin paid twice and inserted 1,736 hold
@@ -120,10 +126,21 @@ Top
      - 17,210
      - 7
      - top −6.7 ps setup, every hold met
-   * - setup margin 20 ps (final)
+   * - setup margin 20 ps
      - 17,210
      - 7
-     - top +9.3 ps, flat +23.4 ps setup, hold at least +2.3 ps
+     - top +9.3 ps, flat +23.4 ps setup, hold at least +2.3 ps; glitch:
+       6 trunk nets over the SLVT margin (up to 39.9%)
+   * - inverters on trunks at drive two
+     - 17,210
+     - 7
+     - 251 inverters resized; 2 nets still over (37.5% and 37.8%)
+   * - buffers on trunks at drive four, return pins at drive four in the
+       partition (final)
+     - 17,047
+     - 5
+     - top +9.4 ps, flat +27.1 ps setup, hold at least +4.4 ps, no net over
+       the margin (worst 36.9% of the supply, under 232.5 mV)
 
 The global-route hold repair with the terms on estimated coupling went round
 18 times at a worst slack of −1.15 ps while it added buffers, most of them
@@ -143,9 +160,24 @@ with the terms read up to 10 ps better than with the slow corner alone
 stage now runs a hold pass at FF and a setup pass at SS, each alone, and the
 setup pass keeps 20 ps, since its own database and extraction still read
 setup 14 ps better than the check reads sign-off's extraction. The setup
-pass only sizes cells (47 in the final layout).
+pass only sizes cells (364 in the final layout, 345 of them the trunk
+drivers below).
 
-The global route of the final top ends with 7 gcell edges one track over,
+Trunk drivers
+~~~~~~~~~~~~~
+
+With the SLVT margin, six short trunk nets beside the stations stayed over
+it, each behind an inverter of drive one or an ``INVxp33`` (up to 27.6 kOhm
+of holding resistance) with 20 to 105 neighbours. The setup pass now gives
+every inverter on a trunk drive two and every buffer drive four, and the
+partition drives its ``rt_*`` pins with buffers of drive four, since the
+top's return trunk behind the partition's BUFx2 still read 37.5%. The
+final check read::
+
+    glitch: 0 nets over the threshold
+    CROSSTALK PASS (levels part top flat, modes func shift)
+
+The global route of the final top ends with 5 gcell edges one track over,
 at the die center beside the root gates and in the gather's rows, after 30
 rounds of its congestion repair; the detailed router closed them with no
 violation.

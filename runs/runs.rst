@@ -340,3 +340,80 @@ folder under the run's name.
      - 0
      - 16,533
      - 190.51 x 414.72 die
+   * - r16_crosstalk_release_1_2
+     - 6bd0f09
+     - both, release 1.2's layouts
+     - crosstalk check, CROSSTALK FAIL
+     - -177.4 (flat, with crosstalk)
+     -
+     - -24.8 (top, with crosstalk)
+     - 0
+     - 0
+     - 16,533
+     - 190.51 x 414.72 die
+   * - r17_release_1_3_layout
+     - aaa080f
+     - rpe_part
+     - layout and sign-off in the working build, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 17,102
+     - 82.08 x 198.72 die
+   * - r17_release_1_3_layout
+     - aaa080f
+     - rpe_top
+     - layout and sign-off in the working build, only ``record`` failed
+     - +79.1
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 17,047
+     - 190.51 x 414.72 die
+   * - r18_release_1_3_clean
+     - 7d82e71
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 17,102
+     - 82.08 x 198.72 die
+   * - r18_release_1_3_clean
+     - 7d82e71
+     - rpe_top
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 17,047
+     - 190.51 x 414.72 die
+   * - r18_release_1_3_clean
+     - 7d82e71
+     - rpe_part
+     - sign-off with --release, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 17,102
+     - 82.08 x 198.72 die
+   * - r18_release_1_3_clean
+     - 7d82e71
+     - rpe_top
+     - sign-off with --release, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 17,047
+     - 190.51 x 414.72 die
