@@ -1,20 +1,18 @@
 Gouda-RPE release notes
 =======================
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with one functional change made in metal only.
-``STATUS`` bit 3 (``CORE_LIVE``) shows the core's live flag through the
-fabric-side synchronizer, so firmware that resets the core can poll it in
-place of waiting a fixed time (*Gouda-RPE specification*, section *Core
-live flag*). The change is wired onto five spare gates of release 1.1's
-routed top, and only the twelve nets whose pins changed are routed again,
-on M2 to M5. No cell is added, removed, moved or resized, V5 to M9 keep
-their masks, and the partition is release 1.1's, byte for byte. How the
-patch was derived and made is in *Gouda-RPE metal-only ECO*. The change
-and its sign-off are run record r14, and ``make signoff`` from a clean
-checkout gave the figures of run record r15.
+Release 1.3 is release 1.2's design with its crosstalk analysed and closed at
+both levels. Sign-off's timing reads every coupling capacitance as a grounded
+one and has no glitch analysis, so ``checks/crosstalk`` now times both levels
+and flat, in both modes, with the layout program's crosstalk terms, a plain
+bound beside them, and a glitch bound against the kit's inverter margin. On
+release 1.2's layouts it failed at every level (run record r16). The fixes,
+by class, are in *Gouda-RPE signal integrity*, and release 1.3 passes the
+check (run records r17 and r18). The RTL, the model, the bench and its cases
+are release 1.2's, and ``CORE_LIVE`` stays in the design.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -33,6 +31,112 @@ checkout gave the figures of run record r15.
      - a484d6d
      - ``CORE_LIVE`` as a metal-only ECO on release 1.1's routed top
        (r14, r15)
+   * - 1.3
+     - 7d82e71
+     - crosstalk analysed and closed at both levels, both levels laid out
+       anew (r16, r17, r18)
+
+Laid out anew
+~~~~~~~~~~~~~
+
+Every fix needs cells or routing rules that apply before global routing:
+drivers sized and paths rebuffered where a path misses with crosstalk in,
+hold buffers for the early side, and twice the least spacing on the spine
+trunks, the long clock nets and the test controls. A metal-only change on
+release 1.2's routed top could give none of the cells, and rerouting the
+trunks with their spacing under a ``[frozen]`` table would have changed most
+of the top's signal wiring anyway. Both levels were therefore laid out anew.
+The partition comes from its unchanged RTL. The top is synthesized from
+release 1.2's sources of record, the frozen RTL with the patches of ``eco/``
+applied, so ``CORE_LIVE`` is now ordinary synthesized logic, and every spare
+cluster is whole again. The ECO stage, its scripts and its ``[frozen]``
+table and goals left the top's configuration. Release 1.2 stays buildable
+from commit a484d6d.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``checks/crosstalk`` with its glitch part and the kit's inverter margins
+  (``checks/noise_margin.py``), run by ``make signoff`` after flat timing.
+* The repairs of both levels time with the crosstalk terms from
+  timing-driven placement on, except the top's global-route repair. The
+  router's blanket repair against crosstalk stays off.
+* Routing rules of twice the least spacing: spine trunks on M5 to M7,
+  clock nets, and the test controls (``scan_en`` and ``test_mode`` in the
+  partition, ``test_mode`` at the top), each for nets of 20 um and more.
+* The partition keeps 45 ps of setup margin with crosstalk in, for the
+  top's clock path that lands on its registers flat. The hold margins came
+  down to 8 ps in the partition and 5 ps at the top.
+* The top's routed repair stage reads the vias' resistance, bars the flow's
+  cells, and runs as two hold passes and one setup pass.
+* The top is synthesized from the patched sources, and the ECO stage left
+  the build.
+* ``tb/pending``: the ``crosstalk`` row now gives the sign-off's missing
+  crosstalk analysis as a fault of the command and names the own check that
+  stands in.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r15, r16)
+     - release 1.3 (r18)
+   * - partition setup at SS, hold at FF, sign-off (ps)
+     - +34.7, +11.0
+     - +89.9, +7.8
+   * - top setup at SS, hold at FF, sign-off (ps)
+     - +67.6, +10.5
+     - +79.1, +11.5
+   * - flat timing, worst setup at SS, hold at FF (ps)
+     - +34.7, +10.5
+     - +77.6, +7.8
+   * - flat with crosstalk, worst setup at SS, worst hold (ps)
+     - −177.4, −18.5
+     - +27.1, +6.3
+   * - top alone with crosstalk, worst setup at SS, worst hold (ps)
+     - −208.5, −24.8
+     - +9.4, +4.4
+   * - listed nets over the glitch threshold, flat at SS
+     - 251
+     - 0
+   * - partition cells placed, sign-off count
+     - 17,097
+     - 17,102
+   * - top cells placed, sign-off count
+     - 16,533
+     - 17,047
+   * - top wire length (um)
+     - 190,575
+     - 186,849
+   * - top power at TT (mW)
+     - 112.83
+     - 113.08
+   * - static IR drop, partition and top, worst rail
+     - 0.168%, 0.987%
+     - 0.228%, 0.990%
+   * - idle power against full load
+     - 1.11%
+     - 1.29%
+   * - mutants caught at the top (all, control)
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20 (and 4 of 4 planted faults)
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change made in metal only.
+``STATUS`` bit 3 (``CORE_LIVE``) shows the core's live flag through the
+fabric-side synchronizer, so firmware that resets the core can poll it in
+place of waiting a fixed time (*Gouda-RPE specification*, section *Core
+live flag*). The change is wired onto five spare gates of release 1.1's
+routed top, and only the twelve nets whose pins changed are routed again,
+on M2 to M5. No cell is added, removed, moved or resized, V5 to M9 keep
+their masks, and the partition is release 1.1's, byte for byte. How the
+patch was derived and made is in *Gouda-RPE metal-only ECO*. The change
+and its sign-off are run record r14, and ``make signoff`` from a clean
+checkout gave the figures of run record r15.
+
+The commit of each release is in the table of section *Release 1.3*.
 
 Rebuilding the base
 ~~~~~~~~~~~~~~~~~~~

@@ -8,9 +8,7 @@ timing reads every coupling capacitance of its extraction as a grounded one,
 and it has no glitch analysis, so neither the slowing of a late edge nor the
 hastening of an early one by a switching neighbour shows in its slacks. The
 project's own check, ``checks/crosstalk``, supplies that reading for release
-1.3 at both levels and flat across them. These notes give its extraction and
-models, the results by class before and after the fixes, the fixes, what is
-left, and what an integrator must keep.
+1.3 at both levels and flat across them.
 
 Extraction
 ----------
@@ -76,9 +74,9 @@ spine trunks. ``checks/crosstalk_glitch.py`` finds them by rule from the
 netlists. A spine trunk is a net of the repeater chains that run forward
 from a station register's output or a partition's ``rt_*`` pin and backward
 from a station register's D pin or a partition's ``bc_*`` or ``sync_rst_n``
-pin, through buffers and inverters only, without scan hops. The layout's
-trunk rule, the check's classes and the glitch victims all take this
-definition. Flat, each partition boundary net is one net, top and partition
+pin, through buffers and inverters only, without scan hops. The check's
+classes and the glitch victims take this definition, and the layout's
+spacing rule takes the nets of it that span 20 um or more. Flat, each partition boundary net is one net, top and partition
 parts joined.
 
 Each victim is taken as quiet, held at its rail by its driver, seen as a
@@ -201,7 +199,7 @@ passes it at both levels and flat, in both modes (run records r17 and r18).
      - setup SS
      - +28.1
      - -177.4
-     - +80.5
+     - +81.2
      - +27.1
      - +58.8
    * - flat, func
