@@ -452,8 +452,9 @@ fail from the plan's numbers.
      - Sign-off's timing reads every coupling capacitance as grounded and
        has no glitch analysis, so release 1.2 was signed off with no
        reading of crosstalk. With the layout program's crosstalk terms its
-       flat setup at SS was −177.4 ps and its hold at FF −15.8 ps, and 83
-       listed nets read more coupled noise than the kit's inverter margin.
+       flat setup at SS was −177.4 ps and its hold at FF −16.0 ps, and 251
+       listed nets read more coupled noise than the kit's inverter margin,
+       flat at SS.
      - high
      - ``checks/crosstalk`` times both levels and flat in both modes with
        the terms, a plain bound beside them, and a glitch bound against the
@@ -465,11 +466,13 @@ fail from the plan's numbers.
    * - 41
      - The spine trunks, driven by single inverters of drive one and two
        through 15 to 17 fF beside the next trunk, slowed by up to 132 ps a
-       stage, and 81 of them read more coupled noise than the threshold.
+       stage, and 244 trunk nets read more coupled noise than the threshold
+       flat at SS.
      - high
      - Trunk nets of 20 um and more keep twice the least spacing on M5 to
-       M7, and the repairs see crosstalk, so the trunks' drivers are sized
-       where a path misses.
+       M7, the repairs see crosstalk, inverters on trunks get drive two and
+       buffers drive four, and the partition drives its ``rt_*`` pins at
+       drive four.
      - ``checks/crosstalk``, class *spine trunk*; the spine picture.
      - run records r17, r18
    * - 42
