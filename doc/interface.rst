@@ -251,15 +251,24 @@ Requests that meet
        applies.
    * - ``SNAPSHOT`` written with bit 1 as 1 and bit 0 as 0
      - Nothing happens.
-   * - A snapshot in flight when a core reset starts
-     - It is repeated after the reset and copies the cleared counters.
+   * - A snapshot pending when a core reset starts, or written during it
+     - It is made once after the reset, when the live flag is set, and
+       copies the cleared counters. ``STATUS`` bit 1 reads 1 until then,
+       whatever the number of snapshots taken before.
+   * - A core reset with no snapshot pending
+     - ``STATUS`` bit 1 reads 0 throughout and no copy is made.
+   * - A fabric reset during a snapshot
+     - A snapshot already sent to the live core completes once, with its
+       error clear; one not yet sent is dropped.
    * - Snapshot registers read while ``STATUS`` bit 1 is 1
      - The value is undefined; it is defined once the bit reads 0.
    * - A counter at 2^32 - 1
      - Stays there until a core reset.
    * - AHB transfer while the core is in reset
      - Completes as in normal operation. Transfers and snapshots wait in
-       ``STATUS`` until the core leaves reset. ``CORE_LIVE`` reads 0
+       ``STATUS`` until the core leaves reset.
+       *Gouda-RPE specification*, section *Snapshots across resets*,
+       gives every case of a snapshot across a reset and its timing. ``CORE_LIVE`` reads 0
        once the live flag has fallen, from the fourth rising edge of
        ``hclk`` after the flag's edge at the latest.
    * - ``STATUS`` read after ``rst_n`` rises

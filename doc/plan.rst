@@ -417,7 +417,8 @@ A core reset (``rst_n`` low) alone:
 * holds ``src_ready`` and ``out_valid`` low, and loses every pixel and
   tile in flight;
 * leaves the fabric registers and the AHB slave working. A snapshot
-  requested meanwhile waits until the core leaves reset.
+  requested meanwhile waits until the live flag is set again
+  (*Snapshots across resets*).
 
 After it, the partitions clear their warped-depth banks, the configuration
 is transferred again, and ``src_ready`` rises a fixed number of cycles
@@ -459,12 +460,98 @@ reset it shows the flag as it stands.
 
 A fabric reset (``hresetn`` low) alone:
 
-* returns the registers to their reset values, drops a pending snapshot
-  request and holds ``ahb_hreadyout`` high with ``ahb_hrdata`` at 0 and
+* returns the registers to their reset values, drops a snapshot that has
+  not yet been sent to the core, and holds ``ahb_hreadyout`` high with ``ahb_hrdata`` at 0 and
   ``ahb_hresp`` OKAY, accepting no transfer;
 * leaves the core running. The reset values are transferred to the core
   copy after the reset, and apply from the next frame whose configuration
   is sent after that.
+
+Snapshots across resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot crosses the clocks as a request toggle on the fabric side,
+``snapshot_request``, and an acknowledge toggle on the core side,
+``snapshot_ack``. Each side reads the other's toggle and the live flag
+only through its own two-flop synchronizer. A request is sent when the
+fabric side sees the live flag and the two toggles equal, and it is
+complete once the acknowledge seen on the fabric side equals the request
+again. Up to release 1.3 a core reset cleared the acknowledge and left the
+request, so the outcome of a core reset depended on the parity of the
+snapshots taken before it. From release 1.4 it does not:
+
+* The acknowledge holds in the first cycle of a core reset and is cleared
+  from the second. From the end of the reset until the live flag is set it
+  takes the synchronized request every cycle, so the toggles are equal
+  when the flag rises and the core makes no copy that was not requested.
+  The clear is the anchor at power-up.
+* The fabric side keeps a flag, ``snapshot_sent``, from the cycle in which
+  a request is sent until its acknowledge returns. If it sees the live
+  flag fall while ``snapshot_sent`` is set, the request is taken as lost
+  and is sent again once the flag is back.
+* The acknowledge changes a cycle after the live flag falls, so the fabric
+  side never sees the acknowledge's clear before the flag's fall, and
+  never takes a lost request for a completed one.
+* ``STATUS`` bit 1 reads 1 while a snapshot waits to be sent, and while
+  the toggles differ as long as the fabric side sees the live flag. While
+  it does not see the flag, the bit follows ``snapshot_sent`` in place of
+  the toggles, so the acknowledge's clear never shows.
+* A fabric reset while the fabric side sees the live flag keeps the
+  request toggle and the error clear of a request already sent, so the
+  core completes it once. While it does not see the flag, the request
+  toggle takes the synchronized acknowledge instead, which sets both
+  toggles at power-up.
+
+In normal operation, with both resets high, the handshake behaves exactly
+as in release 1.3. The outcomes below hold whatever the number of
+snapshots taken before. A snapshot counts as pending from the write until
+bit 1 reads 0, and the reads are those of ``STATUS`` through the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Core reset with no snapshot pending
+     - Bit 1 reads 0 at every read before, during and after the reset, and
+       no copy is made. The snapshot registers and the error bit read 0
+       from the reset on, until the next snapshot.
+   * - Snapshot written while the core is in reset, or before
+       ``CORE_LIVE`` reads 1 after it
+     - It waits, with bit 1 at 1, and is sent once the fabric side sees
+       the live flag. Bit 1 reads 0 at the latest in the read whose
+       address phase ends at the eighth rising edge of ``hclk`` after the
+       one that ends the first read returning ``CORE_LIVE`` as 1. The copy
+       holds the cleared counters and error bit, because no pixel is taken
+       before the bank clear ends.
+   * - Snapshot pending when a core reset starts
+     - As the case above: it is made after the reset, once, with bit 1 at
+       1 at every read in between, and copies the cleared counters. A copy
+       that the core made in the last cycles before the reset is made
+       again, and the registers read the same.
+   * - Fabric reset alone, snapshot written but not yet sent
+     - Dropped, with its error clear. Bit 1 reads 0 after the reset.
+   * - Fabric reset alone, snapshot sent while the core is live
+     - Completed once, with its error clear. Bit 1 reads 1 after the reset
+       until the acknowledge returns.
+   * - Both resets low together for at least 16 ``hclk`` cycles
+     - Every pending snapshot is dropped and no copy is made. Bit 1 reads
+       0 once ``hresetn`` is high. Power-up is this case.
+   * - Error clear with a snapshot across a core reset
+     - A snapshot made after a core reset finds the error bit cleared by
+       the reset, and no pixel can set it before the copy, so its error
+       clear changes nothing. The clear of a request lost in the reset is
+       not sent again.
+
+A snapshot that is written again while one is pending merges with it, as
+in normal operation, in every case above.
+
+The cases assume that a fabric reset starts at least 16 ``hclk`` cycles
+after a core reset ends, or overlaps the core reset by at least that much.
+A fabric reset that starts within that time after a core reset ends can
+catch the acknowledge while it still follows the request, and the core can
+then make copies of the cleared counters that nobody requested. Bit 1
+reads 0 again within 16 ``hclk`` cycles after ``CORE_LIVE`` reads 1.
 
 Idle and clock gating
 ---------------------
