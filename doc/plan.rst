@@ -534,7 +534,7 @@ bit 1 reads 0, and the reads are those of ``STATUS`` through the bus.
    * - Fabric reset alone, snapshot sent while the core is live
      - Completed once, with its error clear. Bit 1 reads 1 after the reset
        until the acknowledge returns.
-   * - Both resets low together for at least 16 ``hclk`` cycles
+   * - Both resets low together for at least 8 ``hclk`` cycles
      - Every pending snapshot is dropped and no copy is made. Bit 1 reads
        0 once ``hresetn`` is high. Power-up is this case.
    * - Error clear with a snapshot across a core reset
@@ -547,7 +547,8 @@ A snapshot that is written again while one is pending merges with it, as
 in normal operation, in every case above.
 
 The cases assume that a fabric reset starts at least 16 ``hclk`` cycles
-after a core reset ends, or overlaps the core reset by at least that much.
+after a core reset ends, or overlaps the core reset by at least 8 ``hclk``
+cycles.
 A fabric reset that starts within that time after a core reset ends can
 catch the acknowledge while it still follows the request, and the core can
 then make copies of the cleared counters that nobody requested. Bit 1
