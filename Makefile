@@ -372,6 +372,7 @@ signoff-checks: signoff-top
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
 	checks/idle_power --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	$(MAKE) --no-print-directory crosstalk
+	$(MAKE) --no-print-directory rule-spacing
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
 # level and flat.
@@ -387,3 +388,19 @@ crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
 		--part-lib '$(PART_BUILD)/views/rpe_part_{corner}.lib' \
 		--top-def $(TOP_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
+
+# RULE SPACING
+# Sign-off holds the nets under a non-default rule to the LEF's spacing only, so their own
+# rule is measured here on the routed layouts. The self-test plants a wire under the rule in
+# a copy of the partition's DEF.
+RULE_SPACING_TOP_DEF ?= $(TOP_FINAL)/rpe_top.def
+RULE_SPACING_PART_DEF ?= $(PART_BUILD)/final/rpe_part.def
+RULE_SPACING_WORK := build/rule_spacing
+
+.PHONY: rule-spacing
+rule-spacing:
+	mkdir -p $(RULE_SPACING_WORK)
+	checks/rule_spacing --def $(RULE_SPACING_PART_DEF) --lef $(KIT_LEFS) --report $(RULE_SPACING_WORK)/rpe_part.txt
+	checks/rule_spacing --def $(RULE_SPACING_TOP_DEF) --lef $(KIT_LEFS) $(TOP_PART_LEF) \
+		--report $(RULE_SPACING_WORK)/rpe_top.txt
+	checks/rule_spacing --def $(RULE_SPACING_PART_DEF) --lef $(KIT_LEFS) --self-test $(RULE_SPACING_WORK)/self_test
