@@ -135,7 +135,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL)/rpe_top.gds doc/images/rpe_top_routed.png doc/images/rpe_top_spine.png \
-	$(TOP_FINAL)/spare_tracks.txt
+	doc/images/rpe_top_spine_stretch.png $(TOP_FINAL)/spare_tracks.txt
 top-all: top-place top-final
 
 $(eval $(call content_hash,$(TOP_BUILD)/cts.hash,$(TOP_BUILD)/place.hash $(TOP_CONFIG) \
@@ -246,21 +246,26 @@ doc/images/rpe_top_routed.png: $(TOP_FINAL)/rpe_top.png
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# SPINE PICTURE
-# A stretch of the spine between the center and the north pair, 12 by 3 um, with M6 and M7
-# only. The trunks under the spine rule are drawn in M9's colour above them.
-TOP_SPINE_AREA := 88 300 100 303
+# SPINE PICTURES
+# A window of 3 by 2 um between the center and the north pair, where the tracks of M5 to M7
+# can be counted beside the trunks under the spine rule, and the whole width of the spine
+# over 20 um around it with that window framed.
+TOP_SPINE_AREA := 89 185 92 187
+TOP_SPINE_STRETCH := 84.24 176 106.272 196
+TOP_SPINE_PICTURE = python3 flow/scripts/spine_picture.py --def $(TOP_FINAL)/rpe_top.def \
+	--lef $(KIT_LEFS) $(TOP_PART_LEF) --rules spine_trunk --layers M5 M6 M7
 
-$(eval $(call content_hash,$(TOP_BUILD)/spine_picture.hash,$(TOP_BUILD)/final.hash flow/scripts/spine_picture.tcl,\
-	$(TOP_SPINE_AREA)))
+$(eval $(call content_hash,$(TOP_BUILD)/spine_picture.hash,$(TOP_BUILD)/final.hash flow/scripts/spine_picture.py \
+	checks/rule_spacing,$(TOP_SPINE_AREA) $(TOP_SPINE_STRETCH)))
 
 $(TOP_FINAL)/rpe_top_spine.png: $(TOP_BUILD)/spine_picture.hash | $(TOP_FINAL)/rpe_top.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/rpe_top.def PICTURE_PNG=$@ \
-		PICTURE_LEFS='$(KIT_LEFS) $(TOP_PART_LEF)' PICTURE_RULES=spine_trunk PICTURE_LAYERS='M6 M7' \
-		PICTURE_AREA='$(TOP_SPINE_AREA)' PICTURE_WIDTH=1200 \
-		openroad -exit -no_splash flow/scripts/spine_picture.tcl > $@.log 2>&1
+	$(TOP_SPINE_PICTURE) --area $(TOP_SPINE_AREA) --scale 0.5 --out $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
 
-doc/images/rpe_top_spine.png: $(TOP_FINAL)/rpe_top_spine.png
+$(TOP_FINAL)/rpe_top_spine_stretch.png: $(TOP_BUILD)/spine_picture.hash | $(TOP_FINAL)/rpe_top.gds
+	$(TOP_SPINE_PICTURE) --area $(TOP_SPINE_STRETCH) --mark $(TOP_SPINE_AREA) --scale 5 --out $@ > $@.log 2>&1 \
+		|| { cat $@.log; exit 1; }
+
+doc/images/rpe_top_spine.png doc/images/rpe_top_spine_stretch.png: doc/images/%: $(TOP_FINAL)/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
