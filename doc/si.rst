@@ -310,6 +310,107 @@ largest aggressors. The worst stage delta of each class:
   the supply in release 1.2 (INVx4, 30.6 of 39.6 fF coupled). It is a spine
   trunk and takes its rules.
 
+Largest stage deltas
+~~~~~~~~~~~~~~~~~~~~
+
+The two largest stage deltas of release 1.3 are on plain nets, outside every
+spacing rule, and both lie on paths that keep far more slack than the delta.
+The couplings below are summed from sign-off's SPEF at SS, between the victim
+and each other net. The runs are the lengths over which the two nets' wires
+lie within three pitches of each other in the routed DEF, with the least gap
+there. ``flow/analyses/coupled_runs.py`` prints both for any net.
+
+``_00713_`` at the top is bit 24 of view 3's fill count in the snapshot
+bank (``u_counters.fills[120]``), on its way from the QN pin of an SDFHx1
+to the AHB-Lite read multiplexer. It carries 5.80 fF, of which 4.32 fF is
+coupling, and runs 22.4 um down the spine on M5.
+
+.. list-table:: Aggressors of ``_00713_`` (top)
+   :header-rows: 1
+
+   * - aggressor
+     - driver
+     - coupling (fF)
+     - run together
+   * - ``net1540``
+     - ``rebuffer1556`` (INVx2)
+     - 2.34
+     - M5, 22.3 um at 24 nm
+   * - ``net2923``
+     - ``rebuffer2939`` (INVx3)
+     - 0.76
+     - M5, 7.9 um at 24 nm
+   * - ``net3295``
+     - ``load_slew3311`` (BUFx2)
+     - 0.41
+     - M5, 12.9 um at 72 nm
+   * - ``_11640_``
+     - ``_18412_`` (OA211x2)
+     - 0.23
+     - M5, 13.2 um at 72 nm
+   * - ``net1726``
+     - ``rebuffer1742`` (INVx11)
+     - 0.23
+     - M5, 1.7 um at 24 nm
+
+``net363`` in the partition is the last link of scan chain 3, from the QN
+pin of the SDFHx1 that holds bit 4 of an SRAM address
+(``g_view[1].g_bank[1].u_port.sram_addr[4]``) to the BUFx2 at
+``scan_out[3]``. It carries 5.16 fF, of which 3.51 fF is coupling, and runs
+19.1 um on M5 over the depth SRAMs.
+
+.. list-table:: Aggressors of ``net363`` (partition)
+   :header-rows: 1
+
+   * - aggressor
+     - driver
+     - coupling (fF)
+     - run together
+   * - ``_04152_``
+     - ``u_depth_b1.u_macro`` ``rd_out[49]`` (SRAM)
+     - 1.61
+     - M5, 14.9 um at 24 nm
+   * - ``_03671_``
+     - ``g_view[1].u_scatter.write_data[24]`` (SDFHx2)
+     - 0.65
+     - M5, 6.0 um at 24 nm
+   * - ``_02524_``
+     - ``g_view[1].u_scatter.read_valid`` (SDFHx1)
+     - 0.43
+     - M5, 6.4 um at 24 nm
+   * - ``_11614_``
+     - ``_23113_`` (INVx1)
+     - 0.12
+     - no wire within three pitches
+   * - ``net428``
+     - ``rebuffer428`` (BUFx5)
+     - 0.10
+     - M5, 2.1 um at 72 nm
+
+Both victims are driven by the QN pin of a flop of drive one, which holds
+its net through 7.6 to 10 kOhm at SS, against 4.6 kOhm for an INVx2 (the
+glitch check's reading of the Liberty tables). Two thirds or more of each
+net's capacitance is coupling, about half of it to one neighbour on the next
+M5 track at the LEF's spacing for 15 to 22 um. Each victim's own edge is
+slow (97 ps and 86 ps at SS with the terms), and a slow edge is moved
+further by a coupled step than a fast one. The stage of ``_00713_`` takes
+136.8 ps plain and 88.9 ps more with the terms, and that of ``net363`` 100.2
+ps and 63.6 ps more.
+
+We leave both as they are, because neither path is near its limit (run
+record r18):
+
+* ``_00713_`` lies on the snapshot word's crossing from ``clk`` to ``hclk``
+  (``u_ahb.ahb_hrdata[24]``), which is bounded to 841.7 ps. With the terms it
+  keeps 256.3 ps in shift mode and 267.5 ps in func mode.
+* ``net363`` lies on a scan-out link, timed in shift mode at 100 MHz, where it
+  keeps 6,649.9 ps with the terms. In func mode ``scan_out[3]`` is not among
+  the 200 worst setup endpoints with the terms at SS, the last of which keeps
+  118.6 ps.
+
+A larger flop or a spacing rule on these two nets is the fix, should a later
+change take that slack.
+
 Fixes
 -----
 
@@ -375,6 +476,172 @@ Every fix needs cells or a change of routing rules before global routing, so
 both levels were laid out anew from release 1.2's sources of record, not
 patched in metal (*Gouda-RPE release notes*, section *Release 1.3*).
 
+Spacing of the ruled nets
+-------------------------
+
+The router writes every ruled net with its rule in the DEF, and writes the
+pieces next to a pin on the default rule, marked as tapered. Sign-off's
+routing check holds all wires to the LEF's spacing only, so our own check,
+``checks/rule_spacing``, measures each rule on the routed DEF of each level.
+``make rule-spacing`` runs it on both levels and then its self-test, and
+``make signoff`` runs that target after the crosstalk check.
+
+For every net that carries a non-default rule, the check takes the rule's
+spacing on each layer where the rule gives one. On those layers it takes the
+net's wires, vias and patches, leaving out the tapered pieces, and measures
+the edge-to-edge gap to every shape of another net on the same layer. A
+corner counts by its diagonal, as the LEF's spacing does. The neighbours are:
+
+* the wires, vias and patches of every other net, tapered or not;
+* the supply stripes, rails and vias, and the DEF's pins;
+* the pins and obstructions of every placed cell and macro from their LEF,
+  the partition's abstract at the top among them;
+* routing blockages and fill, where the DEF has them.
+
+Supply shapes are quiet, but the router keeps the rule against them as well,
+and an abstract's obstruction can hide a switching wire, so both count. A
+shape closer than its rule fails the check, which lists the place, the
+neighbour and the parallel run. Each ruled net is classed by the project's
+own rules: clock nets by their use in the DEF, the trees of ``scan_en`` and
+``test_mode`` through buffers and inverters as the layout's test rule walks
+them, and spine trunks by the crosstalk check's repeater-chain rule. The
+check stops with exit 2 on a line it cannot parse, a missing file, a rule
+that the DEF does not define, or a DEF without any ruled net.
+
+The self-test moves one ruled wire in a copy of the partition's DEF to the
+LEF's spacing beside another net's wire, which must fail at that place
+(``_04236_`` on M5, 24 nm from ``_00262_`` against a rule of 48 nm). A
+garbled line, a DEF without rules, a cut DEF and a missing LEF must each
+stop the check.
+
+Release 1.3 has no shape under its rule at either level. We ran the check on
+the routed DEFs of run record r18, which are those of r17 byte for byte.
+
+.. list-table:: Ruled nets of release 1.3 by class
+   :header-rows: 1
+
+   * - level
+     - class
+     - rules (nets)
+     - ruled layers
+     - shapes measured
+     - least gap (nm)
+     - under the rule
+   * - top
+     - spine trunk
+     - ``spine_trunk`` (474)
+     - M5 to M7
+     - 39,395
+     - 48.4 on M5 (rule 48)
+     - 0
+   * - top
+     - clock
+     - ``clock_net`` (67), ``clock_trunk`` (1)
+     - M1 to M9
+     - 4,925
+     - 48.0 on M4 (rule 48)
+     - 0
+   * - top
+     - test tree
+     - ``test_net`` (3)
+     - M1 to M9
+     - 814
+     - 48.0 on M4 (rule 48)
+     - 0
+   * - part
+     - clock
+     - ``clock_net`` (50), ``CTS_NDR_0`` (14)
+     - M1 to M9
+     - 5,786
+     - 48.0 on M4 (rule 48)
+     - 0
+   * - part
+     - test tree
+     - ``test_net`` (70)
+     - M1 to M9
+     - 11,281
+     - 48.0 on M4 (rule 48)
+     - 0
+
+No ruled net falls in the class of other nets. Each rule doubles the LEF's
+spacing on its layers, to 36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6
+and M7 and 80 nm on M8 and M9. ``CTS_NDR_0`` is the clock tree builder's own
+rule, with the same spacing. The least gap of each class on each layer where
+its nets have shapes:
+
+.. list-table:: Least gap to another net by layer (nm)
+   :header-rows: 1
+
+   * - level, class
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - top, spine trunk
+     -
+     -
+     -
+     - 48.4
+     - 66.0
+     - 70.7
+   * - top, clock
+     - 39.4
+     - 36.7
+     - 48.0
+     - 48.4
+     - 72.0
+     - 74.0
+   * - top, test tree
+     - 38.5
+     - 37.0
+     - 48.0
+     - 50.0
+     - 67.1
+     - 74.0
+   * - part, clock
+     - 39.4
+     - 36.7
+     - 48.0
+     - 50.0
+     -
+     -
+   * - part, test tree
+     - 36.7
+     - 36.7
+     - 48.0
+     - 50.0
+     -
+     -
+
+The closest places sit at the rule on M4, where clock and test wires run
+beside the supply, and at 48.4 nm on M5 at the top, where a trunk's end
+meets a wire on the next track at a corner. No ruled net keeps a piece on
+M1, since every access to a pin is tapered. The tapered pieces left out on
+the ruled layers number 1,371 on the top's trunks, 3,865 and 83 on its clock
+and test nets, and 6,418 and 7,608 in the partition. One trunk net at the
+top (``net4607``, behind a hold buffer) has no wire on M5 to M7 at all. The
+check took about 8 s on the partition and 11 s on the top.
+
+.. figure:: images/rpe_top_spine.png
+   :width: 100%
+
+   M5, M6 and M7 in a window of 3 by 2 um between the center and the north
+   pair, with the trunks under the spine rule in orange, other nets in blue,
+   the supply in grey and the routing tracks as thin lines. The plain nets
+   take neighbouring tracks, and every trunk keeps a free track on either
+   side.
+
+.. figure:: images/rpe_top_spine_stretch.png
+   :width: 100%
+
+   The whole width of the spine over 20 um around that window, which is
+   framed.
+
+Both pictures come from ``flow/scripts/spine_picture.py`` on the routed top,
+through ``make top-final``.
+
 Not covered
 -----------
 
@@ -385,10 +652,8 @@ Not covered
 * Timing windows in the glitch bound, and the receiver's filtering of short
   pulses.
 * The SRAM's views are typical only, at every corner.
-* Sign-off's routing check holds ruled nets to the LEF's spacing, not to
-  their rule, and no own check measures the doubled spacing. The spine
-  picture (``doc/images/rpe_top_spine.png``) shows it on a stretch of the
-  spine.
+* The spacing check measures each rule's spacing, not its width, which on
+  this platform is the LEF's width on every layer.
 
 For integration
 ---------------
