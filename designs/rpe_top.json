@@ -15,15 +15,15 @@
     "rtl/rpe_test_gate.sv",
     "rtl/top_reset.sv",
     "rtl/top_idle.sv",
-    "build/eco/rtl/top_cdc.sv",
-    "build/eco/rtl/top_ahb.sv",
+    "build/fix/rtl/top_cdc.sv",
+    "build/fix/rtl/top_ahb.sv",
     "rtl/top_counter.sv",
     "rtl/top_counters.sv",
     "rtl/top_station.sv",
     "rtl/top_input.sv",
     "rtl/top_output.sv",
     "rtl/top_gather.sv",
-    "build/eco/rtl/rpe_top.sv"
+    "build/fix/rtl/rpe_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,18 +54,18 @@
     "top": "rpe_tb",
     "files": [
       "models/fakeram_256x64.sv",
-      "build/eco/tb/rpe_tb.sv"
+      "build/fix/tb/rpe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/tests/cases"
+      "build/fix/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=core_reset +verilator+seed+3 +next=core_live",
-      "+test=fabric_reset",
+      "+test=fabric_reset +next=snapshot_reset",
       "+test=config",
       "+test=frames",
       "+test=flat",
@@ -78,7 +78,7 @@
     "timescale": "1ns/100fs"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/model/rpe_model.py",
+  "model": "build/fix/model/rpe_model.py",
   "macros": [
     "fakeram_256x64",
     "rpe_part"
