@@ -247,20 +247,23 @@ CI_LEVEL_THREADS ?= 4
 ci: ci-model ci-function-part ci-function-top ci-gates ci-taps ci-part ci-early-top ci-spine
 	@echo "CI PASS"
 
-ci-model: eco-sources
+ci-model: eco-sources fix-sources
 	python3 -m unittest discover -s model -v
 	rm -rf $(CI_BUILD)/cases && python3 model/gen_cases.py --out $(CI_BUILD)/cases > /dev/null
 	diff -r -q -x faults tests/cases $(CI_BUILD)/cases
 	python3 -m unittest discover -s $(ECO_SOURCES)/model -v
 	rm -rf $(CI_BUILD)/eco_cases && python3 $(ECO_SOURCES)/model/gen_cases.py --out $(CI_BUILD)/eco_cases > /dev/null
 	diff -r -q -x faults $(ECO_SOURCES)/tests/cases $(CI_BUILD)/eco_cases
+	python3 -m unittest discover -s $(FIX_SOURCES)/model -v
+	rm -rf $(CI_BUILD)/fix_cases && python3 $(FIX_SOURCES)/model/gen_cases.py --out $(CI_BUILD)/fix_cases > /dev/null
+	diff -r -q -x faults $(FIX_SOURCES)/tests/cases $(CI_BUILD)/fix_cases
 	checks/reset_xsim
 
 ci-function-part:
 	signoff run signoff/rpe_part.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part
 
-ci-function-top: eco-sources
+ci-function-top: fix-sources
 	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top
 
@@ -278,7 +281,7 @@ GATE_RUNS = python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)"));
 	[print("+verilator+seed+1", run, "+period_ns=%s" % period) \
 	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]'
 
-ci-gates: eco-sources
+ci-gates: fix-sources
 	rm -rf $(GATE_BUILD)
 	mkdir -p $(GATE_BUILD)
 	$(call verilate,rpe_tb,$(GATE_BUILD)/obj,$(GATE_SOURCES)) > $(GATE_BUILD)/build.log 2>&1 \
@@ -307,7 +310,7 @@ TAPS_RUNS := workload depth mixed
 TAPS_SOURCES = $(shell python3 -c 'import json; \
 	design = json.load(open("$(GATE_DESIGN)")); print(*design["files"], *design["bench"]["files"])')
 
-ci-taps:
+ci-taps: fix-sources
 	rm -rf $(TAPS_BUILD)
 	@for taps in 2 4; do \
 		mkdir -p $(TAPS_BUILD)/$$taps; \
@@ -356,7 +359,7 @@ signoff: signoff-part signoff-top signoff-checks
 signoff-part: all
 	signoff run signoff/rpe_part.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: top-all signoff-part
+signoff-top: top-all signoff-part fix-sources
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
 # Flat timing reads the parasitics that sign-off extracted at each level.
