@@ -116,20 +116,20 @@ reason = "scan chains are stitched after global placement"
 # patched sources are made again.
 [[fault]]
 patch = "tests/cases/faults/core_live_stuck.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/core_live_unsynchronized.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/core_live_late.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/core_live_write_phase.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
