@@ -15,15 +15,15 @@
     "rtl/rpe_test_gate.sv",
     "rtl/top_reset.sv",
     "rtl/top_idle.sv",
-    "build/eco/rtl/top_cdc.sv",
-    "build/eco/rtl/top_ahb.sv",
+    "build/fix/rtl/top_cdc.sv",
+    "build/fix/rtl/top_ahb.sv",
     "rtl/top_counter.sv",
     "rtl/top_counters.sv",
     "rtl/top_station.sv",
     "rtl/top_input.sv",
     "rtl/top_output.sv",
     "rtl/top_gather.sv",
-    "build/eco/rtl/rpe_top.sv"
+    "build/fix/rtl/rpe_top.sv"
   ],
   "inc": [],
   "clocks": [

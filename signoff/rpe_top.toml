@@ -2,9 +2,39 @@ include = "signoff/rpe_top.limits.toml"
 design = "designs/rpe_top.json"
 
 [files]
-synth = "build/rpe_top/synth.v"
-def = "build/rpe_top/final/rpe_top.def"
-gds = "build/rpe_top/final/rpe_top.gds"
+synth = "build/rpe_top_eco/synth.v"
+def = "build/rpe_top_eco/final/rpe_top.def"
+gds = "build/rpe_top_eco/final/rpe_top.gds"
+
+# Release 1.4 is release 1.3's routed top with a metal-only patch on its spare cells.
+[frozen]
+start = "build/rpe_top/final/rpe_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the patch reroutes only the nets whose pins it changed, all of which lay on M1 to M4 before it, on M2 to M4, so the masks from V4 up, which hold the spine's trunks, the clock trunk and the power grid, stay as they were"
+
+# ECO TARGETS
+# Release 1.4 changes metal only, and reroutes no net but the 37 whose pins the patch
+# changes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 37
 
 # PORT BUDGETS
 # Shift keeps the functional port budgets, so the source, interleaver and
