@@ -232,6 +232,7 @@ $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 
 include flow/sources.mk
 -include flow/rpe_top.mk
+include flow/rpe_top_eco.mk
 include flow/analyses.mk
 include flow/handoff.mk
 
@@ -260,7 +261,7 @@ ci-function-part:
 	signoff run signoff/rpe_part.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part
 
-ci-function-top: eco-sources
+ci-function-top: fix-sources
 	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top
 
@@ -278,7 +279,7 @@ GATE_RUNS = python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)"));
 	[print("+verilator+seed+1", run, "+period_ns=%s" % period) \
 	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]'
 
-ci-gates: eco-sources
+ci-gates: fix-sources
 	rm -rf $(GATE_BUILD)
 	mkdir -p $(GATE_BUILD)
 	$(call verilate,rpe_tb,$(GATE_BUILD)/obj,$(GATE_SOURCES)) > $(GATE_BUILD)/build.log 2>&1 \
@@ -338,12 +339,12 @@ ci-part: part-ci
 	signoff run signoff/rpe_part.toml --early $(PART_BUILD)/gplace.def \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part.early
 
-ci-early-top: top-synth
-	signoff run signoff/rpe_top.toml --early $(TOP_BUILD)/synth.v \
+ci-early-top: eco-synth
+	signoff run signoff/rpe_top.toml --early $(ECO_BUILD)/synth.v \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top.early
 
-ci-spine: top-synth part-synth
-	python3 checks/spine_latency.py --top $(TOP_BUILD)/synth.v --part $(PART_BUILD)/synth.v
+ci-spine: eco-synth part-synth
+	python3 checks/spine_latency.py --top $(ECO_BUILD)/synth.v --part $(PART_BUILD)/synth.v
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level, the partition first,
@@ -356,22 +357,23 @@ signoff: signoff-part signoff-top signoff-checks
 signoff-part: all
 	signoff run signoff/rpe_part.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: top-all signoff-part
+signoff-top: top-all eco-final signoff-part
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
 # Flat timing reads the parasitics that sign-off extracted at each level.
 signoff-checks: signoff-top
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
-	python3 checks/floorplan_check.py top $(TOP_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
-	python3 checks/spine_latency.py --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	python3 checks/floorplan_check.py top $(ECO_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
+	python3 checks/spine_latency.py --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	python3 checks/scan_shift $(PART_BUILD)/final/rpe_part.v
-	python3 checks/scan_shift $(TOP_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
+	python3 checks/scan_shift $(ECO_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
 	checks/reset_xsim
-	checks/flat_timing --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+	checks/flat_timing --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
-	checks/idle_power --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	checks/idle_power --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	$(MAKE) --no-print-directory crosstalk
+	$(MAKE) --no-print-directory eco-paths
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
 # level and flat.
@@ -382,8 +384,8 @@ crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc
 	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
 		--plain tools/crosstalk_plain.tcl --couplings tools/crosstalk_couplings.tcl \
 		--flat-sdc '$(TOP_HANDOFF)/rpe_top.{mode}.sdc' \
-		--top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+		--top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
 		--part-lib '$(PART_BUILD)/views/rpe_part_{corner}.lib' \
-		--top-def $(TOP_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
+		--top-def $(ECO_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
