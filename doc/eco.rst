@@ -1,138 +1,135 @@
 Gouda-RPE metal-only ECO
 ========================
 
-Release 1.2 is release 1.1's routed top with one functional change made in
-metal only, on the spare gates that release 1.1 placed. No cell was added,
-removed, moved or resized, the partition is release 1.1's, and the masks
-from V5 up are unchanged. These notes describe the change, how it was
+Release 1.4 is release 1.3's routed top with one functional change made in
+metal only, on the spare cells that release 1.3 placed. No cell was added,
+removed, moved or resized, the partition is release 1.3's, and the masks
+from V4 up are unchanged. These notes describe the change, how it was
 made, and what the next ECO needs.
 
-Release 1.3 lays the top out anew from the same patched sources, because
-its crosstalk fixes need cells (*Gouda-RPE release notes*, section
-*Release 1.3*). The ECO stage, its scripts and its ``[frozen]`` table
-therefore left the build with release 1.3. They stand in release 1.2's
-commit, a484d6d, from which ``make eco-final`` and ``make signoff`` still
-build release 1.2. The targets and file names below are those of that
-commit. The patches in ``eco/`` stay the sources of record of the top.
+Release 1.2 made the first ECO of the project in the same way, on release
+1.1's routed top (commit a484d6d). Release 1.3 laid the top out anew from
+release 1.2's patched sources, because its crosstalk fixes needed cells,
+and release 1.4 restores release 1.2's ECO stage on top of it.
 
 Change request
 --------------
 
-Firmware that has reset the core had to wait a fixed time before it wrote
-the configuration. ``STATUS`` bit 3 (``CORE_LIVE``) now shows the core's
-live flag, which configuration transfers already wait for, as the fabric
-side sees it through its two-flop ``hclk`` synchronizer. It reads 0 while
-the core is in reset and after a core reset until the flag rises 32 cycles
-after the top's registers leave reset. *Gouda-RPE specification*, section
-*Core live flag*, gives the edges at which the flag changes and the read
-latency, and *Gouda-RPE interface*, section *Registers*, the bit.
-
-Nothing else in the register map or the data path changes.
+Up to release 1.3 a core reset cleared the snapshot acknowledge and left the
+request, so the outcome of a snapshot across a core reset depended on the
+number of snapshots taken before it. Release 1.4 makes it independent of
+that number, as *Gouda-RPE specification*, section *Snapshots across
+resets*, gives it. The fabric side gains one register,
+``u_cdc.snapshot_sent``, and new next states for ``snapshot_request``,
+``snapshot_wait``, ``clear_hold`` (which loses its reset) and ``STATUS``
+bit 1, which ``u_ahb.ahb_hrdata[1]`` loads. The core side's
+``snapshot_ack`` gets a new next state and no new register. With both
+resets high the handshake behaves as in release 1.3.
 
 Sources
 -------
 
-The RTL, flow scripts and database of release 1.1 stay as they are, so
-``make`` still builds release 1.1's routed top, which is the ECO's base.
-The change stands in ``eco/`` as three patches, which ``make eco-sources``
-applies, in this order, to a copy of ``rtl/``, ``tb/``, ``model/`` and
-``tests/cases/`` under ``build/eco``:
+The RTL, flow scripts and database of release 1.3 stay as they are, so
+``make`` still builds release 1.3's routed top, which is the ECO's base. The
+change stands in ``eco/`` as patches to the model, the RTL and the bench,
+which ``make fix-sources`` applies after release 1.2's patches to a copy
+under ``build/fix``. The top's layout is still built from release 1.2's
+copy under ``build/eco``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - patch
-     - contents
-   * - ``core_live_model.patch``
-     - the reference model's ``CORE_LIVE`` and the ``core_live`` case
-       generator
-   * - ``core_live_rtl.patch``
-     - ``top_cdc`` brings the synchronized live flag out as a port,
-       ``top_ahb`` returns it as ``STATUS`` bit 3, ``rpe_top`` joins them
-   * - ``core_live_bench.patch``
-     - the bench's ``CORE_LIVE`` checks and the generated ``core_live``
-       case
-
-The top's design description names the three changed RTL files and the
-bench from that copy. We kept the frozen RTL in ``rtl/`` and the change as
-patches, rather than a copy of release 1.1's RTL beside a changed
-``rtl/``, so that the base is built by exactly the files and commands
-that built release 1.1, and the patch is what a reviewer reads.
-
-``eco/base.sha256`` holds the checksums of release 1.1's routed DEF and
-GDS of the top and of the partition's GDS, DEF, LEF and timing views, from
-release 1.1's manifest. The patch stage stops unless the base matches
-them, and unless the routed database that it reads writes that DEF again,
-line for line.
+``eco/base.sha256`` holds the checksums of release 1.3's routed DEF and GDS
+of the top, the partition's GDS, DEF and LEF, from the release manifest,
+and the partition's three timing views. The patch stage stops unless the
+base matches them, and unless the routed database that it reads writes
+that DEF again, line for line. Note that run record r18 quotes two
+checksums (top DEF ``9dbb199a...``, partition GDS ``abe6e62c...``) that
+match no file of that build. The manifest's are the right ones.
 
 Deriving the patch
 ------------------
 
-The changed RTL is synthesized as the top is (``build/rpe_top_eco/synth.v``)
-and serves as the reference netlist of the equivalence proof. It never
-goes through placement. ``flow/eco/fanin.py`` compares the fan-in of the
-``D`` pin of ``u_ahb.ahb_hrdata[3]`` in the two synthesized netlists:
-
-::
-
-    register             u_ahb.ahb_hrdata[3]
-    old netlist          build/rpe_top/synth.v: 116 gates, 48 sources
-    new netlist          build/rpe_top_eco/synth.v: 119 gates, 49 sources
-
-    added source         register u_cdc.u_sync_fabric.sync_q[2]
-
-The only new source is the synchronizer's second flop. In the RTL, bit 3
-of the read value was 0 at the ``STATUS`` address and is now the live
-flag, and no other address changes, so the register's next state gains
-one term::
-
-    hrdata3_next = hrdata3_next_old | (hresetn & live_fabric & haddr[11:2] == 1)
-
-``hresetn`` is in the term because the register loads 0 while the fabric
-is in reset. The routed top already has every signal of the term, so the
-patch needs no new port or net across ``u_cdc``. The flat netlist has no
-module boundary there, and the flag is the inverted output of
-``sync_q[2]``:
+The fixed RTL is synthesized as the top is (``build/rpe_top_eco/synth.v``)
+and serves as the reference netlist of the equivalence proof. It never goes
+through placement. ``flow/eco/fanin.py`` compares the fan-in of the ``D``
+pin of each register of the handshake in the two synthesized netlists
+(``make eco-synth``):
 
 .. list-table::
    :header-rows: 1
 
-   * - signal
-     - net in the routed top
-     - layers before the patch
-   * - fabric reset, active high
-     - ``_07370_``
-     - M1 to M3
-   * - live flag, inverted (``sync_q[2]/QN``)
-     - ``_00449_``
-     - M1 to M3
-   * - ``haddr[11:6]`` not zero
-     - ``_10864_``
-     - M1 to M5
-   * - ``haddr[3:2]`` not ``01``
-     - ``_10828_``
-     - M1 to M5
-   * - ``haddr[5:4]`` not zero
-     - ``_10870_``
-     - M1 to M5
-   * - old next state of ``ahb_hrdata[3]``
-     - ``_11052_``
-     - M1 to M3
+   * - register
+     - release 1.3 (gates, sources)
+     - release 1.4 (gates, sources)
+     - sources added
+   * - ``u_cdc.snapshot_request``
+     - 9, 5
+     - 10, 5
+     - none
+   * - ``u_cdc.snapshot_wait``
+     - 14, 17
+     - 16, 18
+     - ``u_cdc.snapshot_sent``
+   * - ``u_cdc.snapshot_sent``
+     - no such register
+     - 11, 6
+     - all six
+   * - ``u_cdc.clear_hold``
+     - 11, 7
+     - 9, 7
+     - none
+   * - ``u_cdc.snapshot_ack``
+     - 4, 3
+     - 8, 5
+     - ``u_cdc.core_live``, ``u_cdc.u_sync_core.sync_q[1]``
+   * - ``u_ahb.ahb_hrdata[1]``
+     - 125, 52
+     - 130, 54
+     - ``u_cdc.snapshot_sent``, ``u_cdc.u_sync_fabric.sync_q[2]``
 
-The netlist also holds ``haddr[5:2]`` not ``0001`` on one net
-(``_10892_``, and its inverse ``_10893_``), which would have saved a gate
-(a NOR2 of it and ``_10864_``, an AOI22 and an INV). Both nets run on M6,
-so rerouting either would have changed the M6 mask. We took the two
-address nets that ``_10892_`` is made from instead, which stay below M6.
+No new port or net across ``u_cdc`` is needed, since the routed top already
+has every source. In the terms below, ``H`` is ``hresetn``, ``L`` the live
+flag as the fabric side sees it, ``busy`` the request and the synchronized
+acknowledge differing, and ``start`` the start of a request. On the core
+side ``R`` is the core reset, high when released, and ``live`` the core's
+live flag. The next states are:
+
+* ``snapshot_request``: ``H ? request ^ start : (L ? request : acknowledge)``
+* ``snapshot_wait``: ``H & (wait & !start | write | sent & !L)``
+* ``snapshot_sent``: ``H & (start | sent & busy & L)``
+* ``clear_hold``: ``H & start ? clear_wait : clear_hold``
+* ``STATUS`` bit 1: ``wait | write | (L ? busy : sent)``
+* ``snapshot_ack``: ``(R & (live ? snapshot : request)) ^ (live & acknowledge)``
+
+The last form holds the acknowledge in the first cycle of a core reset,
+while ``live`` is still set, clears it from the second, and makes it follow
+the synchronized request until the flag is set again.
+
+The routed top already computes ``H & !start`` (``_10155_``) and its
+inverse (``_10156_``), ``busy`` (``_10154_``), and the old next states of
+``snapshot_request`` and ``clear_hold``. Three of its gates had an input
+that the new logic can take, so they are rewired rather than rebuilt:
+
+* ``_16929_`` (AO32) selected the acknowledge during a fabric reset. Its
+  ``B2`` input now takes ``L ? request : acknowledge``.
+* ``_16933_`` (AO32) gave ``snapshot_wait`` its held term on ``A2`` and
+  ``A3``, which now take ``wait | sent & !L``.
+* ``_17715_`` (OR3) gave ``STATUS`` bit 1 as ``write | busy | wait``. Its
+  ``B`` input now takes ``L & busy`` and its ``C`` input the net of
+  ``_16933_``, so it gives the new bit.
+
+The old next state of ``clear_hold`` is right while ``H`` is high, so the
+patch adds the held value during a fabric reset to it. Every touched net
+lay on M1 to M4 before the patch. The inverted fabric reset is taken from
+``_07372_``, 11 um north of ``spare_ahb``, because the two nets nearer to
+``u_cdc`` that carry it reach M5. The core reset is taken from ``_07367_``,
+one of its buffered copies, which passes over ``spare_10``.
 
 Patch
 -----
 
-``flow/eco/core_live.tcl`` wires five of the ten spare gates of the
-``spare_ahb`` cluster, the one beside the register slave, at
-(93.9, 373.7) um. Their inputs leave the cluster's tie-low net
-``spare_ahb_low``, their outputs were open, and the ``D`` pin of
-``u_ahb.ahb_hrdata[3]`` moves from ``_11052_`` to the last gate's output.
+``flow/eco/snapshot.tcl`` wires eight spare gates and the scan flop of the
+``spare_ahb`` cluster at (93.9, 373.7) um, 10 um north of ``u_cdc``, and six
+spare gates of ``spare_10`` at (93.9, 347.8) um, 16 um south of it. Their
+inputs leave the cluster's tie-low net and their outputs were open.
 
 .. list-table::
    :header-rows: 1
@@ -140,164 +137,288 @@ Patch
    * - spare cell
      - function
      - inputs
-     - output
-   * - ``spare_ahb_nor2`` (NOR2x1)
-     - ``hresetn & live_fabric``
-     - A ``_07370_``, B ``_00449_``
-     - ``eco_core_live``
-   * - ``spare_ahb_nor2_1`` (NOR2x1)
-     - ``haddr[5:2] == 1``
-     - A ``_10828_``, B ``_10870_``
-     - ``eco_status_low``
-   * - ``spare_ahb_nand2`` (NAND2x1)
-     - inverse of the term without ``haddr[11:6]``
-     - A ``eco_core_live``, B ``eco_status_low``
-     - ``eco_status_live_n``
-   * - ``spare_ahb_inv`` (INVx2)
-     - old next state, inverted
-     - A ``_11052_``
-     - ``eco_hrdata3_old_n``
+     - output, to
    * - ``spare_ahb_oai22`` (OAI22x1)
-     - new next state
-     - A1 ``eco_status_live_n``, A2 ``_10864_``, B1
-       ``eco_hrdata3_old_n``, B2 ``spare_ahb_low`` (still tied)
-     - ``eco_hrdata3_next``, to ``u_ahb.ahb_hrdata[3]/D``
+     - ``L ? request : acknowledge``
+     - A1 ``_00003_``, A2 ``_00494_``, B1 ``_07428_``, B2 ``_00002_``
+     - ``eco_reset_request``, ``_16929_/B2``
+   * - ``spare_ahb_flop`` (SDFHx1, ``hclk``)
+     - ``snapshot_sent``
+     - D ``eco_sent_next``
+     - ``eco_sent_n`` (QN)
+   * - ``spare_ahb_inv`` (INVx2)
+     - ``sent``
+     - A ``eco_sent_n``
+     - ``eco_sent``
+   * - ``spare_ahb_nand2`` (NAND2x1)
+     - ``!(sent & !L)``
+     - A ``eco_sent``, B ``_00003_``
+     - ``eco_lost_n``
+   * - ``spare_ahb_nand2_1`` (NAND2x1)
+     - ``wait | sent & !L``
+     - A ``_00495_``, B ``eco_lost_n``
+     - ``eco_wait_or_lost``, ``_16933_/A2``, ``_16933_/A3``, ``_17715_/C``
+   * - ``spare_ahb_xor2`` (XOR2x1)
+     - ``!busy``
+     - A ``_10062_``, B ``_00002_``
+     - ``eco_busy_n``
+   * - ``spare_ahb_nor2`` (NOR2x1)
+     - ``L & busy``
+     - A ``_00003_``, B ``eco_busy_n``
+     - ``eco_live_busy``, ``_17715_/B``
+   * - ``spare_ahb_aoi22`` (AOI22x1)
+     - ``!(!H | start | L & busy & sent)``
+     - A1 and A2 ``_10156_``, B1 ``eco_live_busy``, B2 ``eco_sent``
+     - ``eco_sent_hold_n``
+   * - ``spare_ahb_nor2_1`` (NOR2x1)
+     - next state of ``snapshot_sent``
+     - A ``_07372_``, B ``eco_sent_hold_n``
+     - ``eco_sent_next``, ``spare_ahb_flop/D``
+   * - ``spare_10_aoi22`` (AOI22x1)
+     - inverse of the new next state of ``clear_hold``
+     - A1 and A2 ``_10831_``, B1 ``_07372_``, B2 ``_10827_``
+     - ``eco_clear_hold_n``
+   * - ``spare_10_inv`` (INVx2)
+     - next state of ``clear_hold``
+     - A ``eco_clear_hold_n``
+     - ``eco_clear_hold_next``, ``u_cdc.clear_hold/D``
+   * - ``spare_10_oai22`` (OAI22x1)
+     - ``live ? snapshot : request``
+     - A1 ``_00535_``, A2 ``_00498_``, B1 ``_07645_``, B2 ``_00467_``
+     - ``eco_ack_select``
+   * - ``spare_10_nand2`` (NAND2x1)
+     - ``!(R & select)``
+     - A ``_07367_``, B ``eco_ack_select``
+     - ``eco_ack_toggle_n``
+   * - ``spare_10_nand2_1`` (NAND2x1)
+     - ``!(live & acknowledge)``
+     - A ``_07645_``, B ``_07644_``
+     - ``eco_live_ack_n``
+   * - ``spare_10_xor2`` (XOR2x1)
+     - next state of ``snapshot_ack``
+     - A ``eco_ack_toggle_n``, B ``eco_live_ack_n``
+     - ``eco_ack_next``, ``u_cdc.snapshot_ack/D``
 
-The OAI22 gives ``!((!term | haddr_high) & !old)``, which is
-``old | (term & !haddr_high)``, the new next state.
+The old next states of ``snapshot_request``, ``snapshot_wait`` and
+``STATUS`` bit 1 keep their gates, and those of ``snapshot_ack``
+(``_17544_``) and the inverted wait of ``_16931_`` now drive no load. Both
+gates stay in place with their inputs connected.
+
+The spare flop keeps its scan input and scan enable on the tie net, as
+release 1.3 left it, so it is in no scan chain and every chain is unchanged.
+``checks/scan_shift`` shifts all 20 chains of the patched top, the hclk
+chain with its 332 flops as before. The new register is therefore not
+reached by scan.
+
+Register names
+--------------
+
+The new register keeps the spare's instance name, ``spare_ahb_flop``,
+while the reference netlist and the RTL call it ``u_cdc.snapshot_sent``. The
+sign-off's ``equiv`` and ``rtl`` checks pair registers by name, and pair
+the registers left over by their next states. We tried both ways on the
+patched top:
+
+* With the spare's name, both checks pass, 6,190 and 6,193 registers proved
+  equal, with no configuration entry.
+* With the patch made wrong on purpose (``snapshot_sent`` loading ``L &
+  busy``), both fail. The flop and ``u_cdc.snapshot_sent`` are then listed
+  as registers without a partner, and the registers that read them,
+  ``snapshot_wait`` and ``ahb_hrdata[1]``, as different.
+* With the flop renamed to the reference netlist's name, ``equiv`` and
+  ``rtl`` pass, but ``frozen`` fails. Its placement item counts
+  ``spare_ahb_flop`` as removed, and its clock tree item the flop as removed
+  and ``u_cdc.snapshot_sent`` as added (one cell added and one removed).
+
+So the flop keeps the spare's name. Nothing in the sign-off configuration
+names it, and ``[[retimed]]`` is not needed.
 
 Routing
 -------
 
-The patch removes the wiring of every net whose pins changed, which is the
-six existing nets above, the tie net (its wires still reached the freed
-pins) and the five new nets, twelve in all. ``flow/eco/route_touched.tcl``
-then routes only those twelve, in a session read from the patched DEF,
-with every other net made special and its wiring kept as special wiring.
-The router neither moves nor rips up special wiring, so no other net
-changes. The routing is limited to M2 to M5 and took under two seconds
-with no violation.
+The patch removes the wiring of every net whose pins changed, which is 22
+nets of the base (the two tie nets among them) and 15 new ones. Two nets of the
+base, ``_10159_`` and ``_10772_``, keep their drivers alone and have no wire
+after the patch. ``flow/eco/route_touched.tcl`` routes the 37 nets in a
+session read from the patched DEF, with every other net made special and its
+wiring kept as special wiring, which the router neither moves nor rips up.
+The routing is limited to M2 to M4, the lowest that serves, since with M2 and
+M3 alone the global router stops at the partitions' pins on M4
+(``GRT-0029``). It took under two seconds and ended with no violation, with
+448 um of new wire (77 um on M2, 316 um on M3, 55 um on M4).
 
-``flow/eco/wires.tcl`` encodes the twelve routed nets into the patched
-database, which keeps every setting of release 1.1's routed top that a DEF
-does not carry (dont_touch on 161 cells and 17 nets, and the layout
-program's own settings). The stage then checks that this database writes
-exactly the patched DEF with the routed nets put in by text
-(``flow/eco/splice_def.py``), and the flow's final steps (parasitics,
-reports, netlist and the GDS with the partitions merged) run on it as they
-ran on release 1.1. The whole ECO stage takes about 20 seconds from
-release 1.1's routed top.
+``flow/eco/wires.tcl`` encodes the routed wiring into the patched database,
+which keeps every setting of release 1.3's routed top that a DEF does not
+carry. The stage checks that this database writes exactly the patched DEF
+with the routed nets put in by text, and the flow's final steps
+(parasitics, reports, netlist and the GDS with the partitions merged) run on
+it as they ran on release 1.3. The whole ECO stage takes about 20 seconds
+from release 1.3's routed top, and ran twice with the same DEF, GDS and
+netlist, byte for byte.
 
 .. figure:: images/rpe_top_eco.png
    :width: 200
 
-   The area of the patch at the top, 21 by 63 um around the ``spare_ahb``
-   cluster, with the twelve rerouted nets drawn over the cell outlines.
+   The area of the patch at the top, 16 by 44 um from ``spare_10`` to the
+   AHB-Lite slave, with the rerouted nets drawn over the cells.
 
-The changed layers are M1 to M5 and V1 to V4. M1 and V1 change only where
-the new routes reach the cells' pins. V0, V5 to V9, M6 to M9 and the pad
-layer are unchanged.
+None of the touched nets is a clock net, a test control net or a spine
+trunk, and none has a non-default rule. The changed layers are M1 to M4 and
+V1 to V3. M1 changes only where new routes land on the cells' pins. V0, V4
+to V9, M5 to M9 and the pad layer are unchanged.
 
 What sign-off compared
 ----------------------
 
 The top's sign-off configuration has a ``[frozen]`` table whose start is
-release 1.1's routed DEF. It keeps the ports, pin shapes, pin order,
+release 1.3's routed DEF. It keeps the ports, pin shapes, pin order,
 outline, placement, base layers (the same cells in the same places, fill
-included) and the clock tree, and holds V0, V5 to V9, M6 to M9 and the pad
-layer unchanged. The check lists, in the other direction, the layers that
-must stay as they were, so the smallest set of changed layers is its
-complement, M1 to M5 and V1 to V4.
+included) and the clock tree, and holds V0, V4 to V9, M5 to M9 and the pad
+layer unchanged.
 
-.. list-table:: ``frozen`` at the top (run records r14 and r15)
+.. list-table:: ``frozen`` and ``goals`` at the top (``signoff run signoff/rpe_top.toml --only frozen,goals,equiv,rtl,structure,crossings``)
    :header-rows: 1
 
    * - figure
      - value
-   * - cells added
-     - 0
-   * - cells removed
-     - 0
-   * - cells resized
-     - 0
-   * - cells moved
-     - 0
+   * - cells added, removed, resized and moved
+     - 0 each
    * - nets rerouted
-     - 12
+     - 37
    * - items kept
-     - 18 of 18: the seven ``keep`` items and eleven layers
+     - 20 of 20: the seven ``keep`` items and thirteen layers
 
-Five goals of the configuration hold these figures: no cell added,
-removed, resized or moved, and at most the twelve nets whose pins the
-patch changes rerouted.
+Five goals hold these figures: no cell added, removed, resized or moved,
+and at most the 37 nets whose pins the patch changes rerouted. Adding any
+one more layer fails: M4 and V3 with 25 changes each (new ``VIA34``), M1
+with 35 (new ``VIA12`` landings on the cells' pins). The equivalence checks
+pass against the fixed RTL and its synthesized netlist, and so do
+``structure`` and ``crossings``. The two goals of the limits file, the
+bench's throughput and the die area, need the bench and the placement
+checks, which that run left out, so ``goals`` reports them as not measured.
 
-Adding M1 to the held layers fails the check with 11 changes, all of them
-new ``VIA12`` landings on the cells' pins, so the list is the tightest
-that passes. The rest of the top's sign-off is as for release 1.1, with
-the equivalence checks against the patched RTL and its synthesized
-netlist. The new paths meet timing with margin (flat, both levels, on the
-sign-off's parasitics):
+On sign-off's own extraction the patched top meets timing as release 1.3
+did (``signoff run signoff/rpe_top.toml --only
+routing,parasitics,slack,electrical,clocks``). All five checks pass.
 
-.. list-table:: Worst path through each gate of the patch, functional mode (``make eco-paths``)
+.. list-table::
    :header-rows: 1
 
-   * - gate
-     - setup at SS (ps)
-     - from
-     - hold at FF (ps)
-     - from
-   * - ``spare_ahb_nor2``
-     - +939.2
-     - ``hresetn``
-     - +59.0
-     - ``u_cdc.u_sync_fabric.sync_q[2]``
-   * - ``spare_ahb_nor2_1``
-     - +828.8
-     - ``ahb_haddr[4]``
-     - +86.2
-     - ``ahb_haddr[5]``
-   * - ``spare_ahb_nand2``
-     - +828.8
-     - ``ahb_haddr[4]``
-     - +59.0
-     - ``u_cdc.u_sync_fabric.sync_q[2]``
-   * - ``spare_ahb_inv``
-     - +289.3
-     - ``u_counters.fills[3]``
-     - +128.2
-     - ``hresetn``
-   * - ``spare_ahb_oai22``
-     - +289.3
-     - ``u_counters.fills[3]``
-     - +59.0
-     - ``u_cdc.u_sync_fabric.sync_q[2]``
+   * - figure
+     - release 1.3 (run record r18)
+     - release 1.4
+   * - setup at SS
+     - +79.1 ps
+     - +81.0 ps
+   * - hold, worst corner (FF)
+     - +11.5 ps
+     - +11.5 ps
+   * - flat setup at SS, func (``checks/flat_timing``)
+     - +77.6 ps
+     - +77.5 ps
+   * - flat hold at SS, TT and FF, func
+     - +22.8, +13.6, +7.8 ps
+     - +22.8, +13.6, +7.8 ps
+   * - wire length
+     - 186,849 um
+     - 187,188 um
+   * - router violations, opens, shorts
+     - 0
+     - 0
 
-The tightest setup path through the patch is the existing read of a
-snapshot counter into ``ahb_hrdata[3]``, which now passes the inverter and
-the OAI22 as well.
+The worst slew at SS is now on ``spare_10_aoi22/B2`` (241.6 ps against the
+limit of 320 ps). That pin reads the inverted ``clear_hold`` 16 um away from
+its driver, an ``INVxp33``. The floorplan check and the spine latency check
+also pass on the patched top.
+
+Patch paths
+-----------
+
+``make eco-paths`` times the worst path through each gate of the patch,
+flat across both levels on sign-off's parasitics, with the hand-off
+constraints of the patched top. Each path is timed by the layout program
+without and with the crosstalk terms that ``checks/crosstalk`` uses, and
+again without them, which must give the first figure.
+
+.. list-table:: Worst path through the patch, functional mode (slack in ps)
+   :header-rows: 1
+
+   * - gates
+     - setup at SS
+     - with crosstalk
+     - hold at FF
+     - with crosstalk
+   * - ``spare_10`` gates of ``snapshot_ack``
+     - +407.6
+     - +270.5
+     - +54.9
+     - +38.5
+   * - ``spare_10`` gates of ``clear_hold``
+     - +726.2
+     - +559.0
+     - +74.0
+     - +45.1
+   * - ``spare_ahb`` gates and flop of ``snapshot_sent``
+     - +847.3
+     - +743.7
+     - +40.4
+     - +29.8
+   * - ``spare_ahb`` gates of ``snapshot_wait`` and ``STATUS`` bit 1
+     - +1,834.7
+     - +1,562.6
+     - +58.0
+     - +39.8
+   * - ``spare_ahb_oai22`` (``snapshot_request``)
+     - +2,065.4
+     - +1,830.1
+     - +70.2
+     - +53.2
+   * - rewired ``_16929_``, ``_16933_``, ``_17715_``
+     - +794.0
+     - +658.7
+     - +51.0
+     - +34.5
+
+The tightest setup path is on the core clock, from ``u_cdc.core_live``
+through ``spare_10_oai22``, ``spare_10_nand2`` and ``spare_10_xor2`` to
+``u_cdc.snapshot_ack``. The tightest hold path is the new register's own
+loop through ``spare_ahb_inv``, ``spare_ahb_aoi22`` and
+``spare_ahb_nor2_1``. Each gate's line, with both ends of its path, is in
+``build/rpe_top_eco/paths_SS.txt`` and ``paths_FF.txt``.
 
 Spares left
 -----------
 
-Every cluster at both levels had ten spare gates and a tie cell. After
-this ECO:
+Every cluster at both levels had ten spare cells and a tie cell. After this
+ECO:
 
 .. list-table::
    :header-rows: 1
 
    * - cluster
-     - spare gates left
+     - spare cells left
    * - ``spare_ahb`` (top)
-     - 5: NAND2, BUF, AOI22, XOR2 and the scan flop
-   * - the other 15 clusters of the top
+     - 1: BUF
+   * - ``spare_10`` (top)
+     - 4: NOR2 twice, BUF and the scan flop
+   * - the other 14 clusters of the top
      - 10 each: NAND2 and NOR2 twice, INV, BUF, AOI22, OAI22, XOR2 and the
        scan flop
    * - the 16 clusters of the partition
      - 10 each
 
-A further change beside the register slave that needs a NOR2, a second
-INV or an OAI22 has to take it from ``spare_counters``, 47 um to the
-south, or from ``spare_05``, 24 um to the north.
+A further change beside the register slave has to take its gates from
+``spare_04`` at (93.9, 397.4) um, 24 um north of ``spare_ahb``, or from the
+NOR2 gates of ``spare_10``. No other cluster has a scan flop on ``hclk``,
+since every other cluster's flop is on the gated core clock.
+
+What was not run
+----------------
+
+The bench, gate-level simulation, coverage and mutants of the fixed RTL,
+DRC, LVS, antennas, power, IR drop, the idle power check and the crosstalk
+check were not run on the patched top for these notes. They belong to
+``make signoff``.
 
 A change in the partition
 -------------------------
