@@ -19,8 +19,6 @@ eco-final: $(ECO_BUILD)/synth.v $(ECO_BUILD)/fanin.txt $(ECO_FINAL)/rpe_top.gds 
 $(ECO_BUILD):
 	mkdir -p $@
 
-$(FIX_RTL): $(FIX_SOURCES)/patched
-
 # REFERENCE NETLIST
 # The fixed RTL is synthesized as the top is, and only serves as the reference of the
 # equivalence proof. It never goes through placement.
