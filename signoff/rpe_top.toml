@@ -143,23 +143,23 @@ reason = "scan chains are stitched after global placement"
 
 # FAULTS
 # The changed RTL is a patch to the frozen RTL, so these faults change that patch, and the
-# patched sources are made again.
+# fixed sources, which the design description names, are made again from it.
 [[fault]]
 patch = "tests/cases/faults/core_live_stuck.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/core_live_unsynchronized.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/core_live_late.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/core_live_write_phase.patch"
-build = "make eco-sources"
+build = "make fix-sources"
 fails = "bench"
