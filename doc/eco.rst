@@ -263,7 +263,9 @@ netlist, byte for byte.
    AHB-Lite slave, with the rerouted nets drawn over the cells.
 
 None of the touched nets is a clock net, a test control net or a spine
-trunk, and none has a non-default rule. The changed layers are M1 to M4 and
+trunk, and none has a non-default rule. Every patch wire lies in the spine,
+between x = 87.9 and 99.5 um, clear of the partitions, which end at 84.2 um
+and start at 106.3 um. The changed layers are M1 to M4 and
 V1 to V3. M1 changes only where new routes land on the cells' pins. V0, V4
 to V9, M5 to M9 and the pad layer are unchanged.
 
