@@ -243,8 +243,8 @@ after the patch. ``flow/eco/route_touched.tcl`` routes the 37 nets in a
 session read from the patched DEF, with every other net made special and its
 wiring kept as special wiring, which the router neither moves nor rips up.
 The routing is limited to M2 to M4, the lowest that serves, since with M2 and
-M3 alone the global router stops at the partitions' pins on M4
-(``GRT-0029``). It took under two seconds and ended with no violation, with
+M3 alone the global router stops at the partitions' pins, which have no
+shape below M4. It took under two seconds and ended with no violation, with
 448 um of new wire (77 um on M2, 316 um on M3, 55 um on M4).
 
 ``flow/eco/wires.tcl`` encodes the routed wiring into the patched database,
