@@ -99,6 +99,34 @@ module reset_xsim_tb;
     end
   end
 
+  // STATUS READS
+  // Once the live flag is set, STATUS is read in back-to-back transfers, and every bit
+  // of each read must be known. Its pending bits come from the handshake toggles, which
+  // only the resets can set.
+  localparam int STATUS_START = 120;  // hclk cycles after the release, past the live flag
+  localparam int STATUS_READS = 8;
+
+  int status_checks = 0;
+
+  task automatic status_reads();
+    repeat (STATUS_START) @(posedge hclk);
+    #100;
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h004;
+    ahb_htrans = 2'b10;
+    for (int read = 0; read < STATUS_READS; read++) begin
+      @(posedge hclk);
+      #100;
+      if (read > 0) begin
+        if ($isunknown(ahb_hrdata))
+          unknown("hclk", fabric_checks, "STATUS", ahb_hrdata);
+        status_checks++;
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
   // RESET SEQUENCE
   // The design's assertions are held off until the reset has reached every register. Their
   // disable conditions read registered resets, which are unknown for the first few edges.
@@ -118,6 +146,7 @@ module reset_xsim_tb;
       begin
         repeat (SETTLE) @(posedge hclk);
         fabric_watch = 1'b1;
+        status_reads();
       end
       begin
         repeat (SETTLE) @(posedge clk);
@@ -133,6 +162,10 @@ module reset_xsim_tb;
       failures++;
       $display("WINDOW bank clear ended at checked cycle %0d, need it by %0d", clear_end,
                WATCH_CYCLES - TAIL_CYCLES);
+    end
+    if (status_checks != STATUS_READS - 1) begin
+      failures++;
+      $display("WINDOW %0d STATUS reads checked, need %0d", status_checks, STATUS_READS - 1);
     end
     if (ready_rise < 0) begin
       failures++;

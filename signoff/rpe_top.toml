@@ -133,3 +133,48 @@ fails = "bench"
 patch = "tests/cases/faults/core_live_write_phase.patch"
 build = "make fix-sources"
 fails = "bench"
+
+# Release 1.4's faults change the snapshot patch in the same way. The first two are the
+# acknowledge's reset of release 1.3 and the lost request left unsent; the others are
+# mutants of each new term. Without the acknowledge's clear, only a four-state run shows
+# the toggles unknown after power-up, so that one fails the reset check.
+[[fault]]
+patch = "tests/cases/faults/snapshot_ack_reset.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_repeat.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_pending_toggles.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_request_dropped.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_clear_reset.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_lost_live.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_ack_inverted.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_ack_no_clear.patch"
+build = "make fix-sources"
+command = "checks/reset_xsim"
+says = "UNKNOWN"
