@@ -33,6 +33,14 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash | $(FIX_SOURCES)/patched
 	$(call synthesize,rpe_top,$(FIX_RTL),$(TOP_SDC),$(ECO_BUILD),)
 	$(call stage_end,$(ECO_BUILD)/synth)
 
+# REFERENCE AS A NETLIST-ONLY LAYOUT
+# A planted fault in the crossings of the fixed RTL needs no layout: the fault's build puts
+# this unplaced DEF of the reference netlist where the patched top's DEF stands.
+$(ECO_BUILD)/reference.def: $(ECO_BUILD)/synth.v flow/eco/reference_def.tcl
+	ECO_LEFS='$(ECO_LEFS)' ECO_NETLIST=$< ECO_REFERENCE_DEF=$@.new $(PNR_EXE) -exit -no_splash \
+		flow/eco/reference_def.tcl > $(ECO_BUILD)/reference.log 2>&1 || { tail -n 20 $(ECO_BUILD)/reference.log; exit 1; }
+	mv $@.new $@
+
 # The patch is derived from what the handshake's registers read in each netlist.
 ECO_REGISTERS := u_cdc.snapshot_request u_cdc.snapshot_wait u_cdc.snapshot_sent u_cdc.clear_hold \
 	u_cdc.snapshot_ack u_ahb.ahb_hrdata[1]

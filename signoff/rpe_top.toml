@@ -144,25 +144,31 @@ reason = "scan chains are stitched after global placement"
 # FAULTS
 # The changed RTL is a patch to the frozen RTL, so these faults change that patch, and the
 # fixed sources, which the design description names, are made again from it.
+# The snapshot case's beat file is over 1 MB, which sign-off copies into a fault's build only
+# when a fault names it, so each fault that the bench must catch names it.
 [[fault]]
 patch = "tests/cases/faults/core_live_stuck.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/core_live_unsynchronized.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/core_live_late.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/core_live_write_phase.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 # Release 1.4's faults change the snapshot patch in the same way. The first two are the
 # acknowledge's reset of release 1.3 and the lost request left unsent; the others are
@@ -172,39 +178,54 @@ fails = "bench"
 patch = "tests/cases/faults/snapshot_ack_reset.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_repeat.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_pending_toggles.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_request_dropped.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_clear_reset.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_lost_live.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_ack_inverted.patch"
 build = "make fix-sources"
 fails = "bench"
+needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_ack_no_clear.patch"
 build = "make fix-sources"
 command = "checks/reset_xsim"
 says = "UNKNOWN"
+
+# An unsynchronized request is a fault of the crossing's structure, which the bench cannot
+# see. The reference netlist of the faulty RTL stands in for the layout, as the crossing
+# check needs only the netlist.
+[[fault]]
+patch = "tests/cases/faults/snapshot_unsynchronized.patch"
+build = "make build/rpe_top_eco/reference.def && mkdir -p build/rpe_top_eco/final && cp build/rpe_top_eco/reference.def build/rpe_top_eco/final/rpe_top.def"
+fails = "crossings:synchroniser/u_cdc.config_request"
