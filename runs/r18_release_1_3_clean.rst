@@ -12,8 +12,11 @@ It built both levels from their RTL to GDS at six threads a stage, the top
 from the patched sources, signed off the partition and then the top at
 ``-j 8``, and ran the project's own checks on the routed design, the
 crosstalk check last. It started at 04:54 and took 43 min 20 s. The
-layouts are those of run record r17, byte for byte (top DEF ``9dbb199a...``,
-partition GDS ``abe6e62c...``).
+layouts are those of run record r17, byte for byte (top DEF ``96e4706b...``,
+top GDS ``31cca1fd...``, partition GDS ``c519eb0a...``, as in the release
+manifest). The first version of this record gave two other checksums
+(``9dbb199a...``, ``abe6e62c...``), which match no file of the build and
+were wrong.
 
 Verdicts
 --------
