@@ -162,3 +162,21 @@ eco-paths: $(ECO_FINAL)/rpe_top.gds
 		&& ! grep -q '^XT annotation partial [1-9]' $$log \
 		|| { echo "ECO: the path session at $$corner failed, see $$log"; tail -n 20 $$log; exit 1; }; \
 		grep '^ECO [SF]' $$log; done
+
+# ORDER OF THE LIVE FLAG AND THE ACKNOWLEDGE
+# The fabric side takes a changed acknowledge as a snapshot's end only while it sees the
+# live flag, and the flag falls a clk cycle before the acknowledge is cleared in a core
+# reset. The session gives each one's arrival at the fabric's synchronizer and the margin
+# by which the flag's fall arrives first, on the same parasitics as the patched paths.
+.PHONY: cdc-order
+cdc-order: $(ECO_FINAL)/rpe_top.gds
+	@$(MAKE) --no-print-directory $(TOP_HANDOFF)/rpe_top.func.sdc
+	@for corner in SS FF; do \
+		log=$(ECO_BUILD)/cdc_order_$$corner.txt; \
+		CHECKS_DIR=checks XT_LEVEL=flat XT_MODE=func XT_CORNER=$$corner XT_SDC=$(TOP_HANDOFF)/rpe_top.func.sdc \
+		XT_TOP_NETLIST=$(ECO_FINAL)/rpe_top.v XT_PART_NETLIST=$(PART_FINAL)/rpe_part.v XT_PART_LIB= \
+		XT_TOP_SPEF=$(ECO_PATHS_TOP_SPEF)/$$corner.spef XT_PART_SPEF=$(ECO_PATHS_PART_SPEF)/$$corner.spef \
+		$(PNR_EXE) -no_splash -threads 4 -exit flow/analyses/cdc_order.tcl > $$log 2>&1 \
+		&& grep -q "^CDC $$corner DONE" $$log \
+		|| { echo "CDC: the order session at $$corner failed, see $$log"; tail -n 20 $$log; exit 1; }; \
+		grep '^CDC' $$log; done
