@@ -378,6 +378,7 @@ signoff-checks: signoff-top
 	$(MAKE) --no-print-directory crosstalk
 	$(MAKE) --no-print-directory rule-spacing
 	$(MAKE) --no-print-directory eco-paths
+	$(MAKE) --no-print-directory cdc-order
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
 # level and flat.
