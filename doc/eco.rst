@@ -244,17 +244,30 @@ session read from the patched DEF, with every other net made special and its
 wiring kept as special wiring, which the router neither moves nor rips up.
 The routing is limited to M2 to M4, the lowest that serves, since with M2 and
 M3 alone the global router stops at the partitions' pins, which have no
-shape below M4. It took under two seconds and ended with no violation, with
-448 um of new wire (77 um on M2, 316 um on M3, 55 um on M4).
+shape below M4.
+
+The router keeps only the LEF's spacing to special wiring, so the held
+clock nets, whose rule doubles that spacing, would get patch wires at the
+LEF's spacing beside them. The first routing did exactly that: the rule
+spacing check of *Gouda-RPE signal integrity* (section *Spacing of the
+ruled nets*) found 17 places under the rule on 7 clock nets, at 18 nm on M3
+and 24 nm on M4. The session therefore covers each shape of a ruled net on
+M2 to M4 with an obstruction grown on every side by the rule's spacing less
+the LEF's (6,461 obstructions), which stay in that session only. The
+router's own final check counts the obstructions against their own nets and
+against the held wiring (8,546 such markers), so the stage keeps the
+router's full report beside the one that it judges, which lists only the
+violations of the 37 routed nets and is empty. The routing took about 10
+seconds, with 450 um of new wire (77 um on M2, 317 um on M3, 55 um on M4),
+and the patched top has no shape under its rule (run record r20).
 
 ``flow/eco/wires.tcl`` encodes the routed wiring into the patched database,
 which keeps every setting of release 1.3's routed top that a DEF does not
 carry. The stage checks that this database writes exactly the patched DEF
 with the routed nets put in by text, and the flow's final steps
 (parasitics, reports, netlist and the GDS with the partitions merged) run on
-it as they ran on release 1.3. The whole ECO stage takes about 20 seconds
-from release 1.3's routed top, and ran twice with the same DEF, GDS and
-netlist, byte for byte.
+it as they ran on release 1.3. The whole ECO stage takes about 80 seconds
+from release 1.3's routed top, pictures included.
 
 .. figure:: images/rpe_top_eco.png
    :width: 200
@@ -278,7 +291,7 @@ outline, placement, base layers (the same cells in the same places, fill
 included) and the clock tree, and holds V0, V4 to V9, M5 to M9 and the pad
 layer unchanged.
 
-.. list-table:: ``frozen`` and ``goals`` at the top (``signoff run signoff/rpe_top.toml --only frozen,goals,equiv,rtl,structure,crossings``)
+.. list-table:: ``frozen`` and ``goals`` at the top (``make signoff``, run record r20)
    :header-rows: 1
 
    * - figure
@@ -291,8 +304,8 @@ layer unchanged.
      - 20 of 20: the seven ``keep`` items and thirteen layers
 
 Five goals hold these figures: no cell added, removed, resized or moved,
-and at most the 37 nets whose pins the patch changes rerouted. Adding any
-one more layer fails: M4 and V3 with 25 changes each (new ``VIA34``), M1
+and at most the 37 nets whose pins the patch changes rerouted. On the first routing of the patch, before the rule keep-outs, adding any
+one more layer failed: M4 and V3 with 25 changes each (new ``VIA34``), M1
 with 35 (new ``VIA12`` landings on the cells' pins). The equivalence checks
 pass against the fixed RTL and its synthesized netlist, and so do
 ``structure`` and ``crossings``. The two goals of the limits file, the
@@ -300,8 +313,8 @@ bench's throughput and the die area, need the bench and the placement
 checks, which that run left out, so ``goals`` reports them as not measured.
 
 On sign-off's own extraction the patched top meets timing as release 1.3
-did (``signoff run signoff/rpe_top.toml --only
-routing,parasitics,slack,electrical,clocks``). All five checks pass.
+did. The figures of release 1.4 are those of ``make signoff`` in run
+record r20, where every check passes.
 
 .. list-table::
    :header-rows: 1
@@ -311,24 +324,24 @@ routing,parasitics,slack,electrical,clocks``). All five checks pass.
      - release 1.4
    * - setup at SS
      - +79.1 ps
-     - +81.0 ps
+     - +78.8 ps
    * - hold, worst corner (FF)
      - +11.5 ps
      - +11.5 ps
    * - flat setup at SS, func (``checks/flat_timing``)
      - +77.6 ps
-     - +77.5 ps
+     - +80.8 ps
    * - flat hold at SS, TT and FF, func
      - +22.8, +13.6, +7.8 ps
      - +22.8, +13.6, +7.8 ps
    * - wire length
      - 186,849 um
-     - 187,188 um
+     - 187,190 um
    * - router violations, opens, shorts
      - 0
      - 0
 
-The worst slew at SS is now on ``spare_10_aoi22/B2`` (241.6 ps against the
+The worst slew at SS is now on ``spare_10_aoi22/B2`` (249.1 ps in run record r20, against the
 limit of 320 ps). That pin reads the inverted ``clear_hold`` 16 um away from
 its driver, an ``INVxp33``. The floorplan check and the spine latency check
 also pass on the patched top.
@@ -336,7 +349,7 @@ also pass on the patched top.
 Patch paths
 -----------
 
-``make eco-paths`` times the worst path through each gate of the patch,
+``make eco-paths`` (run record r20) times the worst path through each gate of the patch,
 flat across both levels on sign-off's parasitics, with the hand-off
 constraints of the patched top. Each path is timed by the layout program
 without and with the crosstalk terms that ``checks/crosstalk`` uses, and
@@ -351,35 +364,35 @@ again without them, which must give the first figure.
      - hold at FF
      - with crosstalk
    * - ``spare_10`` gates of ``snapshot_ack``
-     - +407.6
-     - +270.5
-     - +54.9
-     - +38.5
+     - +407.9
+     - +271.5
+     - +54.8
+     - +38.4
    * - ``spare_10`` gates of ``clear_hold``
-     - +726.2
-     - +559.0
-     - +74.0
-     - +45.1
+     - +731.2
+     - +570.1
+     - +73.1
+     - +45.9
    * - ``spare_ahb`` gates and flop of ``snapshot_sent``
-     - +847.3
-     - +743.7
-     - +40.4
-     - +29.8
+     - +846.7
+     - +742.9
+     - +40.5
+     - +29.9
    * - ``spare_ahb`` gates of ``snapshot_wait`` and ``STATUS`` bit 1
-     - +1,834.7
-     - +1,562.6
-     - +58.0
+     - +1,834.4
+     - +1,562.0
+     - +57.9
      - +39.8
    * - ``spare_ahb_oai22`` (``snapshot_request``)
-     - +2,065.4
-     - +1,830.1
-     - +70.2
-     - +53.2
+     - +2,064.1
+     - +1,827.9
+     - +70.4
+     - +53.5
    * - rewired ``_16929_``, ``_16933_``, ``_17715_``
-     - +794.0
+     - +794.1
      - +658.7
-     - +51.0
-     - +34.5
+     - +51.4
+     - +35.0
 
 The tightest setup path is on the core clock, from ``u_cdc.core_live``
 through ``spare_10_oai22``, ``spare_10_nand2`` and ``spare_10_xor2`` to
@@ -417,10 +430,10 @@ since every other cluster's flop is on the gated core clock.
 What was not run
 ----------------
 
-The bench, gate-level simulation, coverage and mutants of the fixed RTL,
-DRC, LVS, antennas, power, IR drop, the idle power check and the crosstalk
-check were not run on the patched top for these notes. They belong to
-``make signoff``.
+Every check of ``make signoff`` ran on the patched top in run record r20.
+The ECO stage was not run twice for these notes, so its repeatability at a
+fixed thread count is shown only by the clean-checkout run of release 1.4,
+which rebuilds it.
 
 A change in the partition
 -------------------------

@@ -248,6 +248,20 @@ The worst listed net of release 1.3, a spine trunk at the top, peaks just
 under the SLVT margin at SS, so the glitch bound holds with little to spare
 there.
 
+Release 1.4's patch left the glitch figures as they were, with one
+exception. The worst net is still the spine trunk ``_09982_`` (driver
+``INVx2``, 135 aggressors) at the top and flat, at SS. Its peak was
+232.37 mV in release 1.3 (run record r18) and is 232.50 mV after the patch
+(run record r20), 36.9% of the supply, under the SLVT margin of 232.5 mV by
+less than 0.001 mV. The check passes, but it passes at the margin: any
+further coupling onto this trunk would fail it, and the next layout of the
+spine should give it a wider space. The listed nets and the counts over the
+threshold at each level and corner are release 1.3's (0 over). Five of the
+37 rerouted nets are in the lists where their class puts them: ``_07367_``
+and ``_07372_`` as reset nets (52.5 and 133.9 mV at SS), ``_07644_``,
+``_07645_`` and ``_10062_`` as synchronizer nets (130.3, 110.7 and
+91.6 mV). The other rerouted nets fall in no listed class.
+
 By class
 ~~~~~~~~
 
@@ -623,6 +637,20 @@ the ruled layers number 1,371 on the top's trunks, 3,865 and 83 on its clock
 and test nets, and 6,418 and 7,608 in the partition. One trunk net at the
 top (``net4607``, behind a hold buffer) has no wire on M5 to M7 at all. The
 check took about 8 s on the partition and 11 s on the top.
+
+Release 1.4's patched top was measured the same way. Its first routing
+of the patch failed the check: 17 places under the rule on 7 clock nets,
+at 18 nm on M3 and 24 nm on M4, where new wires of the patch (among them
+``eco_clear_hold_next``, ``_07372_``, ``_07645_``, ``_10831_``,
+``_07367_``, ``_00003_`` and ``_00498_``) ran at the LEF's spacing beside
+clock wires of the base. The ECO's router held every other net as special
+wiring and kept only the LEF's spacing to it. The ECO routing now covers
+each shape of a ruled net on M2 to M4 with an obstruction grown by the
+rule's extra spacing (6,461 of them), and the patched top passes: 545 ruled
+nets, none under its rule, with each class's least gap on each layer equal
+to release 1.3's in the tables above (``make rule-spacing`` on the build of
+run record r20). None of the 37 rerouted nets carries a rule, so none is
+measured itself.
 
 .. figure:: images/rpe_top_spine.png
    :width: 100%
