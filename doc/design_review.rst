@@ -15,7 +15,9 @@ to 39 came from a review of release 1.2 (specification text, patch, ECO
 stage, bench and constraints) before its clean-checkout sign-off. Rows 40
 to 47 are release 1.3's crosstalk analysis and its fixes by class, and rows
 48 to 53 came from a review of release 1.3 (check, glitch model, routing
-rules, flow and documents) before its clean-checkout sign-off. The plan
+rules, flow and documents) before its clean-checkout sign-off. Rows 54
+to 63 are release 1.4's change request, its method, the three findings
+of release 1.3's review that it closes, and what its own work found. The plan
 was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
@@ -588,6 +590,101 @@ fail from the plan's numbers.
      - Both were written for release 1.3.
      - none
      - none
+   * - 54
+     - A core reset cleared the snapshot acknowledge but not the request, so
+       STATUS bit 1 and the snapshot after a core reset depended on the
+       parity of the snapshots taken before it, and a snapshot in flight
+       could be dropped.
+     - high
+     - The behaviour is written for every case in *Gouda-RPE
+       specification*, section *Snapshots across resets*, and fixed in
+       ``u_cdc`` (``eco/snapshot_rtl.patch``), reading synchronized signals
+       only.
+     - bench case ``snapshot_reset`` at both parities, ``core_live`` with
+       bit 1; it fails on release 1.3's RTL
+     - run records r19, r20
+   * - 55
+     - The fix had to reach release 1.3's routed top without a base-layer
+       change.
+     - high
+     - A metal-only ECO on fourteen spare gates and a spare flop, with
+       three gates rewired and 37 nets rerouted on M2 to M4, judged by
+       ``[frozen]`` and the ECO goals (*Gouda-RPE metal-only ECO*).
+     - ``frozen`` 20 of 20, goals 8 of 8, ``equiv``, ``rtl``
+     - run record r20
+   * - 56
+     - The doubled spacing of the ruled nets was unmeasured: sign-off holds
+       them to the LEF's spacing only.
+     - medium
+     - ``checks/rule_spacing`` measures each rule on both routed levels in
+       ``make signoff``, with a self-test that plants a violation
+       (*Gouda-RPE signal integrity*, section *Spacing of the ruled
+       nets*). The spine picture is redrawn at track scale.
+     - ``make rule-spacing``
+     - run record r20
+   * - 57
+     - The worst spine trunk peaked at 36.9% of the supply, just under the
+       SLVT margin, and the patch could raise it.
+     - medium
+     - Reported before and after the patch: 232.37 mV in release 1.3,
+       232.50 mV after it, under the margin of 232.5 mV by less than
+       0.001 mV. It passes at the margin and stays a weakness for the next
+       layout of the spine.
+     - ``checks/crosstalk`` glitch bound
+     - run records r18, r20
+   * - 58
+     - The two largest stage deltas (``_00713_``, +88.9 ps; ``net363``,
+       +63.6 ps) were unexplained.
+     - low
+     - Their aggressors and why they stay are in *Gouda-RPE signal
+       integrity*, section *Largest stage deltas*.
+     - ``checks/crosstalk``, coupling report
+     - run record r20
+   * - 59
+     - The four-state reset check read STATUS once per reset only and could
+       not see an acknowledge left unknown by a missing clear.
+     - medium
+     - ``checks/reset_xsim`` reads STATUS in back-to-back transfers once the
+       live flag is set and requires every bit known.
+     - planted fault ``snapshot_ack_no_clear``
+     - run record r20 (``faults`` 13 of 13)
+   * - 60
+     - Sign-off's copy of a large build left out the snapshot case's beat
+       file, and the clean bench of a planted fault failed for that alone.
+     - low
+     - The bench faults name the file in ``needs``.
+     - ``faults``
+     - run record r20
+   * - 61
+     - The fabric side takes a changed acknowledge as a snapshot's end only
+       while it sees the live flag; the order of the two at its
+       synchronizer is not something the bench can show.
+     - medium
+     - ``make cdc-order`` measures both arrivals at the synchronizer on
+       sign-off's parasitics and fails where the live flag's fall does not
+       come first: margin 787.3 ps at SS, 817.7 ps at FF, both on one leaf
+       clock.
+     - ``make cdc-order``
+     - run record r20
+   * - 62
+     - The release 1.3 clean-checkout record quoted two checksums that
+       match no file of its build.
+     - low
+     - Corrected to the build's and the manifest's (top DEF
+       ``96e4706b...``, partition GDS ``c519eb0a...``); the ECO's base
+       manifest holds them.
+     - ``sha256sum -c eco/base.sha256`` in the ECO stage
+     - run records r18, r20
+   * - 63
+     - The first routing of the patch put new wires at the LEF's spacing
+       beside ruled clock wires of the base: 17 places under the rule on
+       7 clock nets.
+     - medium
+     - The ECO routing covers each ruled shape on M2 to M4 with an
+       obstruction grown by the rule's extra spacing, and judges only the
+       routed nets' violations.
+     - ``make rule-spacing`` on the patched top
+     - run record r20
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section
