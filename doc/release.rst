@@ -1,6 +1,54 @@
 Gouda-RPE release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed top with the snapshot handshake fixed in
+metal only, on release 1.3's spare cells. A core reset used to clear the
+acknowledge but not the request, so what software saw after a core reset
+depended on the parity of the snapshots before it. The behaviour is now
+written for every case in *Gouda-RPE specification*, section *Snapshots
+across resets*, and in the interface document, section *Requests that
+meet*; the model and the bench were extended first, and the new bench fails
+on release 1.3's RTL (run record r19). The RTL fix is a patch to ``u_cdc``
+that reads synchronized signals only. The top's layout gets it as a
+metal-only ECO: fourteen spare gates and a spare flop, three rewired gates
+and 37 nets rerouted on M2 to M4, with no cell added, removed, moved or
+resized and the masks of V0 and V4 up unchanged (*Gouda-RPE metal-only
+ECO*). The partition is release 1.3's.
+
+Release 1.4 also closes release 1.3's review findings: the spacing rules of
+the ruled nets are measured on both routed levels (``checks/rule_spacing``),
+the worst glitch is reported before and after the patch, and the largest
+stage deltas have their aggressors named (*Gouda-RPE signal integrity*).
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit that ``make signoff`` ran on
+     - contents
+   * - 1.0
+     - d450408
+     - both levels from RTL to GDS, signed off (run records r10, r11)
+   * - 1.1
+     - 0de9615
+     - fewer repair cells at the top, spare cells, balanced scan chains
+       (r12, r13); its documents end at 690b16e
+   * - 1.2
+     - a484d6d
+     - ``CORE_LIVE`` as a metal-only ECO on release 1.1's routed top
+       (r14, r15)
+   * - 1.3
+     - 7d82e71
+     - crosstalk analysed and closed at both levels, both levels laid out
+       anew (r16, r17, r18)
+   * - 1.4
+     - d6854e5
+     - the snapshot handshake across resets as a metal-only ECO on release
+       1.3's routed top, rule spacing measured (r19, r20, r21)
+
 Release 1.3
 -----------
 
@@ -136,7 +184,7 @@ patch was derived and made is in *Gouda-RPE metal-only ECO*. The change
 and its sign-off are run record r14, and ``make signoff`` from a clean
 checkout gave the figures of run record r15.
 
-The commit of each release is in the table of section *Release 1.3*.
+The commit of each release is in the table of section *Release 1.4*.
 
 Rebuilding the base
 ~~~~~~~~~~~~~~~~~~~
