@@ -417,3 +417,47 @@ folder under the run's name.
      - 0
      - 17,047
      - 190.51 x 414.72 die
+   * - r20_release_1_4_eco
+     - 6397811
+     - rpe_part
+     - working sign-off, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 17,102
+     - 82.08 x 198.72 die
+   * - r20_release_1_4_eco
+     - 6397811
+     - rpe_top
+     - ECO on release 1.3, working sign-off, SIGNOFF PASS
+     - +78.8
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 17,047
+     - 190.51 x 414.72 die
+   * - r21_release_1_4_clean
+     - d6854e5
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS; with --release, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 17,102
+     - 82.08 x 198.72 die
+   * - r21_release_1_4_clean
+     - d6854e5
+     - rpe_top
+     - sign-off from a clean checkout, SIGNOFF PASS; --release not run
+     - +78.8
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 17,047
+     - 190.51 x 414.72 die
