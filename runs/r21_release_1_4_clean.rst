@@ -31,6 +31,7 @@ Verdicts
     SCAN_SHIFT PASS                       (partition, then top)
     RESET_XSIM PASS
     FLAT_TIMING PASS
+    IDLE_POWER ratio 0.0129 limit 0.15 PASS
 
 At the top ``frozen`` passed 20 of 20, ``goals`` 8 of 8 (nets rerouted 37,
 no cell added, removed, resized or moved), ``faults`` 13 of 13 and
@@ -40,8 +41,7 @@ setup +89.9 ps and hold +7.8 ps, top setup +78.8 ps and hold +11.5 ps,
 top power 113.08 mW, wire 187,190 um. Flat, plain: func setup +80.8 ps at
 SS (crossing paths +206.0 ps), shift setup +277.7 ps, hold +7.8 ps at FF.
 
-The own checks that follow flat timing in ``make signoff`` (idle power,
-crosstalk, rule spacing, the patch paths and ``cdc-order``) were still
+The own checks that follow idle power in ``make signoff`` (crosstalk, rule spacing, the patch paths and ``cdc-order``) were still
 running when this record was written; their figures for the same bytes
 are those of run record r20.
 
