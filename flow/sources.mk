@@ -4,7 +4,7 @@
 # bench reads a copy with the patches applied.
 ECO_SOURCES := build/eco
 ECO_PATCHES := $(wildcard eco/core_live_model.patch eco/core_live_rtl.patch eco/core_live_bench.patch)
-ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/patched
