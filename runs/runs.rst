@@ -461,3 +461,25 @@ folder under the run's name.
      - 0
      - 17,047
      - 190.51 x 414.72 die
+   * - r22_release_1_4_release
+     - 343e5ef
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS; with --release, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 17,102
+     - 82.08 x 198.72 die
+   * - r22_release_1_4_release
+     - 343e5ef
+     - rpe_top
+     - sign-off from a clean checkout, SIGNOFF PASS; with --release, SIGNOFF PASS
+     - +78.8
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 17,047
+     - 190.51 x 414.72 die
