@@ -23,6 +23,11 @@ the ruled nets are measured on both routed levels (``checks/rule_spacing``),
 the worst glitch is reported before and after the patch, and the largest
 stage deltas have their aggressors named (*Gouda-RPE signal integrity*).
 
+``make signoff`` from a clean checkout of commit 343e5ef with an empty
+build folder gave SIGNOFF PASS at both levels with ``lock`` included, and
+``signoff run --release`` then passed at both levels on that build (run
+record r22).
+
 .. list-table:: Releases
    :header-rows: 1
 
@@ -45,9 +50,10 @@ stage deltas have their aggressors named (*Gouda-RPE signal integrity*).
      - crosstalk analysed and closed at both levels, both levels laid out
        anew (r16, r17, r18)
    * - 1.4
-     - d6854e5
+     - 343e5ef
      - the snapshot handshake across resets as a metal-only ECO on release
-       1.3's routed top, rule spacing measured (r19, r20, r21)
+       1.3's routed top, rule spacing measured (r19 to r22); d6854e5 gave
+       the same layouts in r21
 
 Release 1.3
 -----------
