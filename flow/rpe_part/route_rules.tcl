@@ -19,3 +19,29 @@ foreach port [$block getBTerms] {
     }
 }
 puts "Return pins: $strengthened buffers given drive four"
+
+# SRAM CONTROL DRIVERS
+# An inverter of drive one holds an SRAM's ce_in or we_in net at its rail through about
+# 9 kOhm, and the summed coupled noise of its neighbours then reached 90% of the SLVT
+# inverter's margin. Every inverter or buffer on these nets gets drive four at least, and
+# dont_touch.
+set strengthened 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {ce_in we_in} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set driver [$term getInst]
+            set master [[$driver getMaster] getName]
+            if {![regexp {^(INV|BUF)x(\d+|p33|p67)_(ASAP7_75t_\w+)$} $master -> kind drive flavour]} continue
+            if {![string is integer $drive] || $drive < 4} {
+                replace_cell [$driver getName] ${kind}x4_$flavour
+                incr strengthened
+            }
+            set_dont_touch [get_cells [$driver getName]]
+        }
+    }
+}
+puts "SRAM controls: $strengthened drivers given drive four"
