@@ -126,7 +126,7 @@ def main():
 
         spacing = sorted({design.rules[rule][layer]["spacing"] for rule in options.rules
                           if design.rules.get(rule, {}).get(layer, {}).get("spacing")})
-        label = "%s   pitch %s nm   least spacing %g nm, under the rule %s nm" % (
+        label = "%s   pitch %s nm   LEF spacing %g nm   ruled nets' spacing %s nm" % (
             layer, "/".join("%d" % (pitch * 1000 / units) for pitch in sorted(pitches)),
             lef.layers[layer]["spacing"] * 1000, "/".join("%d" % (value * 1000 / units) for value in spacing) or "-")
         top.shapes(layers["text"]).insert(db.Text(label, db.Trans(db.Vector(panel * step, height + text // 2)),
