@@ -7,7 +7,7 @@ TOP_SHIFT_SDC := constraints/rpe_top.shift.sdc
 TOP_CONFIG := flow/rpe_top/config.mk
 TOP_CHECKS := $(wildcard flow/scripts/check_*.tcl)
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/rpe_top/,outline.tcl floorplan.tcl partitions.tcl \
-	center.tcl pdn.tcl floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(TOP_CHECKS)
+	center.tcl regions.tcl pdn.tcl floorplan_checks.tcl) flow/scripts/scan_swap.tcl $(TOP_CHECKS)
 TOP_GPLACE_HOOKS := $(addprefix flow/rpe_top/,pins.tcl global_place_checks.tcl) \
 	flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/rpe_top/spine_nets.tcl $(TOP_CHECKS) \
 	$(PNR_TOP_HOOKS)

@@ -98,3 +98,5 @@ set station_cells [lmap entry [lsort -dictionary -index 0 $stations] {lindex $en
 fill $station_cells $rows [expr {$center_x - $half_width}] [expr {$center_x + $half_width}] $site_width
 puts "Center: [llength $gates] root gates and [llength $stations] station registers at\
     [format {(%.3f, %.3f)} [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]"
+
+source $::env(TOP_FLOW)/regions.tcl

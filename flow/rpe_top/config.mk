@@ -46,6 +46,11 @@ export STATION_CELLS = *u_station*
 export CENTER_WIDTH = 16.2
 export POST_TAPCELL_TCL = $(TOP_FLOW)/center.tcl
 
+# OUTPUT STAGE
+# The output stage's registers stand across the spine at the middle of its south half.
+export OUTPUT_CELLS = u_output.*
+export OUTPUT_ROW_Y = 102.6
+
 # POWER GRID
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/floorplan_checks.tcl
@@ -123,11 +128,13 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
-# Clock nets, test control nets and spine trunks of 20 um and more are routed at twice the
-# least spacing.
+# Clock nets, test control nets, reset trees and spine trunks of 20 um and more are routed
+# at twice the least spacing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_rules.tcl
 export RULE_MIN_SPAN = 20
 export RULE_TEST_PORTS = test_mode
+export RULE_RESET_PORTS = hresetn
+export RULE_RESET_CELLS = u_reset.core_rst_n* u_reset.part_rst_n* u_reset.u_bypass.u_cell
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
 # DETAILED ROUTE
@@ -136,10 +143,10 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_report.tcl
 
 # ECO
 # The routed database is repaired where an extracted slack is under these margins (ps).
-# Setup with crosstalk on the gather's read multiplexers read 14 ps better on the stage's
-# own database and extraction than the crosstalk check reads on sign-off's (run record
-# r17), and the setup pass only sizes cells, so it keeps 20 ps.
-export ECO_SETUP_MARGIN = 20
+# Setup with crosstalk on the gather's read multiplexers reads 14 to 17 ps better on the
+# stage's own database and extraction than the crosstalk check reads on sign-off's, and
+# the check must give 25 ps, so the setup pass, which only sizes cells, keeps 45 ps.
+export ECO_SETUP_MARGIN = 45
 export ECO_HOLD_MARGIN = 5
 
 # FINAL

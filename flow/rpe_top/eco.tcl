@@ -57,11 +57,11 @@ set setup_due [expr {$pass eq "setup" && $setup < $setup_margin}]
 set hold_due [expr {$pass eq "hold" && $hold < $hold_margin}]
 
 # TRUNK DRIVERS
-# A driver of drive one holds a short trunk net at its rail through about 9 kOhm, and on
-# the nets beside the stations that let the summed coupled noise of 20 to 150 neighbours
-# over the SLVT inverter's margin. In the setup pass, which then mends what it costs,
-# every inverter that drives a spine trunk net gets drive two at least and every buffer
-# drive four.
+# A driver of drive one holds a short trunk net at its rail through about 9 kOhm, and one
+# of drive two through 4.6 kOhm, which left the summed coupled noise of 100 to 150
+# neighbours on the nets beside the stations at the SLVT inverter's margin. In the setup
+# pass, which then mends what it costs, every inverter and every buffer that drives a
+# spine trunk net gets drive four at least.
 source $::env(TOP_FLOW)/spine_nets.tcl
 set weak {}
 if {$pass eq "setup"} {
@@ -69,8 +69,8 @@ if {$pass eq "setup"} {
         foreach term [$net getITerms] {
             if {![$term isOutputSignal] || [[$term getInst] isDoNotTouch]} continue
             set master [[$term getInst] getMaster]
-            if {[regexp {^INV(x1|xp33|xp67)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
-                lappend weak [$term getInst] INVx2_$flavour
+            if {[regexp {^INV(x1|x2|x3|xp33|xp67)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+                lappend weak [$term getInst] INVx4_$flavour
             } elseif {[regexp {^BUFx(2|3)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
                 lappend weak [$term getInst] BUFx4_$flavour
             }
