@@ -641,6 +641,7 @@ def main():
     added = collections.Counter()
     removed = collections.Counter()
     kinds = collections.Counter()
+    holds = collections.Counter()
     kinds_removed = collections.Counter()
     other = collections.Counter()
     placed = {}
@@ -699,6 +700,8 @@ def main():
             label, where = classifier.classify(design, name, drivers, loads)
             added[(label, stage)] += 1
             kinds[(kind_of(name, design.masters[name]), stage)] += 1
+            if kind_of(name, design.masters[name]) == "hold":
+                holds[(label, stage)] += 1
             if label == "other":
                 other[(where, stage)] += 1
 
@@ -764,6 +767,8 @@ def main():
     kind_rows = [kind for kind in KINDS + ["tie", "other"]
                  if any(kinds[(kind, stage)] for stage in columns)]
     lines += table("added cells by name", kind_rows, columns, kinds)
+    lines.append("")
+    lines += table("hold buffers", CLASSES, columns, holds)
     origin_rows = sorted({origin for origin, _ in kinds_removed})
     lines.append("")
     lines += table("removed cells by origin", origin_rows, columns, kinds_removed)
