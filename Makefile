@@ -230,9 +230,7 @@ $(PART_VIEWS)/rpe_part_%.lib: $(PART_VIEWS)/rpe_part.sdc
 
 $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 
-include flow/sources.mk
 -include flow/rpe_top.mk
-include flow/rpe_top_eco.mk
 include flow/analyses.mk
 include flow/handoff.mk
 
@@ -248,23 +246,17 @@ CI_LEVEL_THREADS ?= 4
 ci: ci-model ci-function-part ci-function-top ci-gates ci-taps ci-part ci-early-top ci-spine
 	@echo "CI PASS"
 
-ci-model: eco-sources fix-sources
+ci-model:
 	python3 -m unittest discover -s model -v
 	rm -rf $(CI_BUILD)/cases && python3 model/gen_cases.py --out $(CI_BUILD)/cases > /dev/null
 	diff -r -q -x faults tests/cases $(CI_BUILD)/cases
-	python3 -m unittest discover -s $(ECO_SOURCES)/model -v
-	rm -rf $(CI_BUILD)/eco_cases && python3 $(ECO_SOURCES)/model/gen_cases.py --out $(CI_BUILD)/eco_cases > /dev/null
-	diff -r -q -x faults $(ECO_SOURCES)/tests/cases $(CI_BUILD)/eco_cases
-	python3 -m unittest discover -s $(FIX_SOURCES)/model -v
-	rm -rf $(CI_BUILD)/fix_cases && python3 $(FIX_SOURCES)/model/gen_cases.py --out $(CI_BUILD)/fix_cases > /dev/null
-	diff -r -q -x faults $(FIX_SOURCES)/tests/cases $(CI_BUILD)/fix_cases
 	checks/reset_xsim
 
 ci-function-part:
 	signoff run signoff/rpe_part.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part
 
-ci-function-top: fix-sources
+ci-function-top:
 	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top
 
@@ -282,7 +274,7 @@ GATE_RUNS = python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)"));
 	[print("+verilator+seed+1", run, "+period_ns=%s" % period) \
 	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]'
 
-ci-gates: fix-sources
+ci-gates:
 	rm -rf $(GATE_BUILD)
 	mkdir -p $(GATE_BUILD)
 	$(call verilate,rpe_tb,$(GATE_BUILD)/obj,$(GATE_SOURCES)) > $(GATE_BUILD)/build.log 2>&1 \
@@ -311,7 +303,7 @@ TAPS_RUNS := workload depth mixed
 TAPS_SOURCES = $(shell python3 -c 'import json; \
 	design = json.load(open("$(GATE_DESIGN)")); print(*design["files"], *design["bench"]["files"])')
 
-ci-taps: fix-sources
+ci-taps:
 	rm -rf $(TAPS_BUILD)
 	@for taps in 2 4; do \
 		mkdir -p $(TAPS_BUILD)/$$taps; \
@@ -342,12 +334,12 @@ ci-part: part-ci
 	signoff run signoff/rpe_part.toml --early $(PART_BUILD)/gplace.def \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_part.early
 
-ci-early-top: eco-synth
-	signoff run signoff/rpe_top.toml --early $(ECO_BUILD)/synth.v \
+ci-early-top: top-synth
+	signoff run signoff/rpe_top.toml --early $(TOP_BUILD)/synth.v \
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top.early
 
-ci-spine: eco-synth part-synth
-	python3 checks/spine_latency.py --top $(ECO_BUILD)/synth.v --part $(PART_BUILD)/synth.v
+ci-spine: top-synth part-synth
+	python3 checks/spine_latency.py --top $(TOP_BUILD)/synth.v --part $(PART_BUILD)/synth.v
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level, the partition first,
@@ -360,24 +352,23 @@ signoff: signoff-part signoff-top signoff-checks
 signoff-part: all
 	signoff run signoff/rpe_part.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: top-all eco-final signoff-part fix-sources
+signoff-top: top-all signoff-part
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
 # Flat timing reads the parasitics that sign-off extracted at each level.
 signoff-checks: signoff-top
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
-	python3 checks/floorplan_check.py top $(ECO_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
-	python3 checks/spine_latency.py --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	python3 checks/floorplan_check.py top $(TOP_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
+	python3 checks/spine_latency.py --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	python3 checks/scan_shift $(PART_BUILD)/final/rpe_part.v
-	python3 checks/scan_shift $(ECO_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
+	python3 checks/scan_shift $(TOP_FINAL)/rpe_top.v $(PART_BUILD)/final/rpe_part.v
 	checks/reset_xsim
-	checks/flat_timing --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+	checks/flat_timing --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
-	checks/idle_power --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
+	checks/idle_power --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	$(MAKE) --no-print-directory crosstalk
 	$(MAKE) --no-print-directory rule-spacing
-	$(MAKE) --no-print-directory eco-paths
 	$(MAKE) --no-print-directory cdc-order
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
@@ -389,17 +380,17 @@ crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc
 	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
 		--plain tools/crosstalk_plain.tcl --couplings tools/crosstalk_couplings.tcl \
 		--flat-sdc '$(TOP_HANDOFF)/rpe_top.{mode}.sdc' \
-		--top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
+		--top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
 		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
 		--part-lib '$(PART_BUILD)/views/rpe_part_{corner}.lib' \
-		--top-def $(ECO_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
+		--top-def $(TOP_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
 
 # RULE SPACING
 # Sign-off holds the nets under a non-default rule to the LEF's spacing only, so their own
 # rule is measured here on the routed layouts. The self-test plants a wire under the rule in
 # a copy of the partition's DEF.
-RULE_SPACING_TOP_DEF ?= $(ECO_FINAL)/rpe_top.def
+RULE_SPACING_TOP_DEF ?= $(TOP_FINAL)/rpe_top.def
 RULE_SPACING_PART_DEF ?= $(PART_BUILD)/final/rpe_part.def
 RULE_SPACING_WORK := build/rule_spacing
 
@@ -410,3 +401,27 @@ rule-spacing:
 	checks/rule_spacing --def $(RULE_SPACING_TOP_DEF) --lef $(KIT_LEFS) $(TOP_PART_LEF) \
 		--report $(RULE_SPACING_WORK)/rpe_top.txt
 	checks/rule_spacing --def $(RULE_SPACING_PART_DEF) --lef $(KIT_LEFS) --self-test $(RULE_SPACING_WORK)/self_test
+
+# ORDER OF THE LIVE FLAG AND THE ACKNOWLEDGE
+# The fabric side takes a changed acknowledge as a snapshot's end only while it sees the
+# live flag, and the flag falls a clk cycle before the acknowledge is cleared in a core
+# reset. The session gives each one's arrival at the fabric's synchronizer and the margin
+# by which the flag's fall arrives first, flat on the parasitics that sign-off extracted
+# at each level, with the top's hand-off constraints as in the crosstalk check.
+CDC_ORDER_WORK := build/cdc_order
+CDC_ORDER_TOP_SPEF ?= build/signoff/rpe_top/parasitics
+CDC_ORDER_PART_SPEF ?= build/signoff/rpe_part/parasitics
+
+.PHONY: cdc-order
+cdc-order: $(TOP_FINAL)/rpe_top.gds
+	@$(MAKE) --no-print-directory $(TOP_HANDOFF)/rpe_top.func.sdc
+	@mkdir -p $(CDC_ORDER_WORK)
+	@for corner in SS FF; do \
+		log=$(CDC_ORDER_WORK)/cdc_order_$$corner.txt; \
+		CHECKS_DIR=checks XT_LEVEL=flat XT_MODE=func XT_CORNER=$$corner XT_SDC=$(TOP_HANDOFF)/rpe_top.func.sdc \
+		XT_TOP_NETLIST=$(TOP_FINAL)/rpe_top.v XT_PART_NETLIST=$(PART_FINAL)/rpe_part.v XT_PART_LIB= \
+		XT_TOP_SPEF=$(CDC_ORDER_TOP_SPEF)/$$corner.spef XT_PART_SPEF=$(CDC_ORDER_PART_SPEF)/$$corner.spef \
+		$(PNR_EXE) -no_splash -threads 4 -exit flow/analyses/cdc_order.tcl > $$log 2>&1 \
+		&& grep -q "^CDC $$corner DONE" $$log \
+		|| { echo "CDC: the order session at $$corner failed, see $$log"; tail -n 20 $$log; exit 1; }; \
+		grep '^CDC' $$log; done

@@ -15,15 +15,15 @@
     "rtl/rpe_test_gate.sv",
     "rtl/top_reset.sv",
     "rtl/top_idle.sv",
-    "build/fix/rtl/top_cdc.sv",
-    "build/fix/rtl/top_ahb.sv",
+    "rtl/top_cdc.sv",
+    "rtl/top_ahb.sv",
     "rtl/top_counter.sv",
     "rtl/top_counters.sv",
     "rtl/top_station.sv",
     "rtl/top_input.sv",
     "rtl/top_output.sv",
     "rtl/top_gather.sv",
-    "build/fix/rtl/rpe_top.sv"
+    "rtl/rpe_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,11 +54,11 @@
     "top": "rpe_tb",
     "files": [
       "models/fakeram_256x64.sv",
-      "build/fix/tb/rpe_tb.sv"
+      "tb/rpe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/fix/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -78,7 +78,7 @@
     "timescale": "1ns/100fs"
   },
   "spec": "doc/plan.rst",
-  "model": "build/fix/model/rpe_model.py",
+  "model": "model/rpe_model.py",
   "macros": [
     "fakeram_256x64",
     "rpe_part"

@@ -4,7 +4,7 @@
 # they stand and rebuilds nothing, because a rebuilt layout would no longer match the
 # sign-off's parasitics, which the analyses refuse.
 ANALYSES_OUT ?= build/analyses
-ANALYSES_TOP_FINAL ?= $(ECO_FINAL)
+ANALYSES_TOP_FINAL ?= $(TOP_FINAL)
 ANALYSES_PART_FINAL ?= $(PART_BUILD)/final
 ANALYSES_TOP_FLOORPLAN ?= $(TOP_BUILD)/floorplan.odb
 ANALYSES_PART_FLOORPLAN ?= $(PART_BUILD)/floorplan.odb

@@ -46,7 +46,7 @@ TOP_PARASITICS ?= build/signoff/rpe_top/parasitics
 SIGNOFF_PARASITICS = $(foreach corner,$(HANDOFF_CORNERS),$(PART_PARASITICS)/$(corner).spef \
 	$(TOP_PARASITICS)/$(corner).spef)
 
-$(SIGNOFF_PARASITICS) &: $(PART_FINAL)/rpe_part.gds $(ECO_FINAL)/rpe_top.gds FORCE
+$(SIGNOFF_PARASITICS) &: $(PART_FINAL)/rpe_part.gds $(TOP_FINAL)/rpe_top.gds FORCE
 	python3 flow/scripts/signoff_inputs.py $(PART_PARASITICS)/../report.json \
 		$(TOP_PARASITICS)/../report.json || $(MAKE) --no-print-directory signoff-top
 
@@ -72,16 +72,16 @@ $(PART_HANDOFF)/rpe_part_%.lib: $(PART_VIEWS)/rpe_part_%.lib | $(PART_HANDOFF)
 	cp $< $@
 
 # TOP
-$(TOP_HANDOFF)/rpe_top.gds $(TOP_HANDOFF)/rpe_top.def: $(ECO_FINAL)/rpe_top.gds | $(TOP_HANDOFF)
-	cp $(ECO_FINAL)/$(notdir $@) $@
+$(TOP_HANDOFF)/rpe_top.gds $(TOP_HANDOFF)/rpe_top.def: $(TOP_FINAL)/rpe_top.gds | $(TOP_HANDOFF)
+	cp $(TOP_FINAL)/$(notdir $@) $@
 
-$(TOP_HANDOFF)/rpe_top.v $(TOP_HANDOFF)/rpe_top_logical.v &: $(ECO_FINAL)/rpe_top.gds \
+$(TOP_HANDOFF)/rpe_top.v $(TOP_HANDOFF)/rpe_top_logical.v &: $(TOP_FINAL)/rpe_top.gds \
 		flow/scripts/handoff_netlists.tcl | $(TOP_HANDOFF) $(HANDOFF_LOGS)
-	$(call handoff_netlists,$(ECO_FINAL)/rpe_top,$(TOP_HANDOFF)/rpe_top,$(HANDOFF_LOGS)/rpe_top_netlists.log)
+	$(call handoff_netlists,$(TOP_FINAL)/rpe_top,$(TOP_HANDOFF)/rpe_top,$(HANDOFF_LOGS)/rpe_top_netlists.log)
 
-$(TOP_HANDOFF)/rpe_top.%.sdc: constraints/rpe_top.%.sdc $(ECO_FINAL)/rpe_top.gds \
+$(TOP_HANDOFF)/rpe_top.%.sdc: constraints/rpe_top.%.sdc $(TOP_FINAL)/rpe_top.gds \
 		flow/scripts/handoff_sdc.tcl | $(TOP_HANDOFF) $(HANDOFF_LOGS)
-	$(call handoff_sdc,eco_flow,$(ECO_FINAL)/rpe_top,$<,$@,$(HANDOFF_LOGS)/rpe_top.$*.sdc.log)
+	$(call handoff_sdc,top_flow,$(TOP_FINAL)/rpe_top,$<,$@,$(HANDOFF_LOGS)/rpe_top.$*.sdc.log)
 
 $(TOP_HANDOFF)/rpe_top_%.spef: $(TOP_PARASITICS)/%.spef | $(TOP_HANDOFF)
 	cp $< $@

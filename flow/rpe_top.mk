@@ -1,7 +1,7 @@
 # TOP
 TOP_BUILD ?= build/rpe_top
-TOP_RTL ?= $(addprefix $(ECO_SOURCES)/rtl/,rpe_top.sv $(notdir $(sort $(wildcard rtl/top_*.sv))) \
-	rpe_clock_gate.sv rpe_sync.sv rpe_test_gate.sv rpe_part.sv)
+TOP_RTL ?= rtl/rpe_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/rpe_clock_gate.sv rtl/rpe_sync.sv \
+	rtl/rpe_test_gate.sv rtl/rpe_part.sv
 TOP_SDC := constraints/rpe_top.func.sdc
 TOP_SHIFT_SDC := constraints/rpe_top.shift.sdc
 TOP_CONFIG := flow/rpe_top/config.mk
@@ -60,6 +60,15 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	$(call stage_start,$(TOP_BUILD)/synth)
 	$(call synthesize,rpe_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD),)
 	$(call stage_end,$(TOP_BUILD)/synth)
+
+# NETLIST-ONLY LAYOUT
+# The synthesized netlist linked and written as an unplaced DEF. A planted fault in the
+# crossings needs no layout, so its build puts this DEF where the routed top's stands.
+$(TOP_BUILD)/reference.def: $(TOP_BUILD)/synth.v flow/scripts/reference_def.tcl
+	REFERENCE_LEFS='$(KIT_LEFS) $(TOP_PART_LEF)' REFERENCE_NETLIST=$< REFERENCE_DEF=$@.new \
+		$(PNR_EXE) -exit -no_splash flow/scripts/reference_def.tcl > $(TOP_BUILD)/reference.log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/reference.log; exit 1; }
+	mv $@.new $@
 
 $(eval $(call content_hash,$(TOP_BUILD)/floorplan.hash,$(TOP_BUILD)/synth.hash $(TOP_SDC) \
 	$(TOP_SHIFT_SDC) $(TOP_PART_VIEWS) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),\

@@ -1,4 +1,5 @@
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -34,6 +35,19 @@ STALL_SOURCE = 0x18
 REPEAT_SOURCE = 0x19
 REPEAT_BEATS = 0x1A
 TEST_PINS = 0x1B
+LIVE_CHECK = 0x1C
+STATUS_STREAM = 0x1D
+LIVE_WINDOW = 0x1E
+POLL_LIVE = 0x1F
+LIVE_LEAD = 0x20
+WRITE_STATUS = 0x21
+SNAPSHOT_CHECK = 0x22
+STREAM_ACTION = 0x23
+SNAPSHOT_LABEL = 0x24
+
+# operations that use the AHB-Lite bus from the schedule
+BUS_OPERATIONS = {WRITE, READ, READ_MASKED, WRITE_READ, SNAPSHOT, SNAPSHOT_REQUEST,
+                  POLL_SNAPSHOT, POLL_CONFIG, FABRIC_RESET, POLL_LIVE, WRITE_STATUS}
 
 # BENCH ARRAY SIZES
 SOURCE_DEPTH = 32768
@@ -42,6 +56,16 @@ OPERATION_DEPTH = 4096
 
 # words that the core may take between the reset request and the reset itself
 RESET_MARGIN = 16
+
+# clk cycles after a core reset ends in which the core takes no source word
+CLEAR_CYCLES = 256
+
+# STREAM ACTIONS
+# fields of the argument of a STREAM_ACTION operation
+ACTION_WRITE = 1 << 19
+ACTION_CORE_RESET = 1 << 18
+ACTION_PENDING_AFTER = 1 << 17
+ACTION_FABRIC_RESET = 1 << 16
 
 CONFIG_REGISTERS = [m.ZERO_PLANE_ADDRESS] + [m.scale_address(v) for v in range(m.VIEWS)]
 
@@ -64,9 +88,19 @@ class Case:
         self.waited_beats = 0
         self.config_pending = False
         self.repeat_beats = None
+        self.streaming = False
+        self.stream_edges = []
+        self.test_mode = False
+        self.snapshots = m.Snapshots(self.engine)
+        self.release_cycles = CLEAR_CYCLES   # clk cycles since a core reset ended, at least
+        self.release_actions = 0            # bus actions since then
         self._segment(0)
+        # the bench releases rst_n just before the first operation
+        self._live_edge(True)
 
     def _op(self, code, arg=0, value=0):
+        if self.streaming and code in BUS_OPERATIONS:
+            raise ScheduleError(f"{self.name}: bus access during a STATUS stream")
         self.operations.append([code, arg, value & 0xFFFFFFFF])
 
     def _segment(self, start):
@@ -93,6 +127,10 @@ class Case:
         count = self.limit if count is None else count
         if not self.pushed <= count <= self.limit:
             raise ScheduleError(f"{self.name}: wait for word {count} outside {self.pushed}..{self.limit}")
+        if count > self.pushed:
+            # a word is taken only after the bank clear, when the core is live
+            self._snapshots_live()
+            self.release_cycles = max(self.release_cycles, CLEAR_CYCLES)
         self._push_to(count)
         self._op(WAIT_SOURCE, 0, count)
 
@@ -166,6 +204,12 @@ class Case:
 
     def idle(self, cycles):
         self._op(IDLE, 0, cycles)
+        self.release_cycles += cycles
+        self.live_wait = max(0, self.live_wait - cycles)
+        if self.live_wait == 0:
+            self.registers.core_live = self.live_target
+            if self.live_target:
+                self._snapshots_live()
 
     def throughput(self, minimum):
         self._op(THROUGHPUT, 0, round(100 * minimum))
@@ -174,6 +218,10 @@ class Case:
         self._op(IDLE_WINDOW, 0, cycles)
 
     def test_pins(self, test_mode=False, scan_en=False):
+        # the live flag's edges are counted from rst_n by the state of test_mode
+        if self.registers.core_live is None:
+            raise ScheduleError(f"{self.name}: test pins changed while the live flag may be changing")
+        self.test_mode = test_mode
         self._op(TEST_PINS, 0, int(test_mode) | int(scan_en) << 1)
 
     # REGISTERS
@@ -210,6 +258,18 @@ class Case:
     def read_masked(self, address, expected, mask):
         self._op(READ_MASKED, address, expected)
         self._op(MASK, 0, mask)
+
+    def write_status(self, address, value):
+        # STATUS read in the data phase of the write, compared in bits 31:3
+        if self.registers.core_live is None:
+            raise ScheduleError(f"{self.name}: CORE_LIVE read while the flag may be changing")
+        if address in CONFIG_REGISTERS:
+            self._check_config_change()
+            self.config_pending = True
+        self.registers.write(address, value)
+        self._op(WRITE_STATUS, address, value)
+        self._op(EXPECT, 0, self.registers.status())
+        self._op(MASK, 0, ~0x7)
 
     def write_read(self, address, value):
         if address in CONFIG_REGISTERS:
@@ -250,42 +310,171 @@ class Case:
             self.wait_output()
         if self.engine.error != self.engine.error_at_close:
             raise ScheduleError(f"{self.name}: snapshot error bit depends on a tile still open")
-        holes, fills, error = self.engine.snapshot(clear)
+        self._snapshots_live()
+        self.snapshots.write(clear)
+        self.snapshots.complete()
         self._op(SNAPSHOT, 0, 1 | int(clear) << 1)
-        self._counter_reads(holes, fills, error)
+        self._counter_reads(*self.snapshots.registers)
 
     # RESETS
 
-    def core_reset_assert(self):
+    def _core_reset(self, maybe_copied=False):
         ahead = self.source[self.pushed:self.pushed + RESET_MARGIN]
         if any(m.flag(word, m.FRAME_START) for word in ahead):
             raise ScheduleError(f"{self.name}: frame start too close to the core reset")
-        self.engine.core_reset()
+        self.snapshots.core_reset(maybe_copied)
         self.engine.config = self.registers.config()
         self.reset_start = len(self.engine.beats)
+
+    def core_reset_assert(self, maybe_copied=False):
+        self._core_reset(maybe_copied)
         self._op(CORE_RESET_ASSERT)
+        self._live_edge(False)
 
     def core_reset_release(self):
         self.waited_beats = self.reset_start
         self._segment(self.reset_start)
+        self._live_edge(True)
+        self.snapshots.core_release()
+        self.release_cycles = 0
+        self.release_actions = 0
+
+    def _snapshots_live(self):
+        if self.snapshots.core == m.WAKING:
+            self.snapshots.live_seen()
 
     def snapshot_during_reset(self):
         # taken when the core leaves reset, so every count reads zero
+        self.snapshots.write()
         self._op(SNAPSHOT_REQUEST, 0, 1)
         self.read_masked(m.STATUS_ADDRESS, 0x2, 0x2)
 
     def poll_snapshot_after_reset(self):
-        holes, fills, error = self.engine.snapshot(False)
+        self._snapshots_live()
+        self.snapshots.complete()
         self._op(POLL_SNAPSHOT)
-        self._counter_reads(holes, fills, error)
+        self._counter_reads(*self.snapshots.registers)
 
-    def fabric_reset(self, cycles):
+    def _fabric_reset_model(self):
+        if self.snapshots.core == m.LIVE and self.release_cycles * m.CLK_PERIOD_NS \
+                < m.SNAPSHOT_FABRIC_GAP * m.HCLK_PERIOD_NS:
+            raise ScheduleError(f"{self.name}: fabric reset too soon after a core reset")
         self._check_config_change()
         self.registers.reset()
         self.config_pending = True
-        self._op(FABRIC_RESET, 0, cycles)
+        try:
+            return self.snapshots.fabric_reset()
+        except ValueError as error:
+            raise ScheduleError(f"{self.name}: {error}")
+
+    def fabric_reset(self, cycles):
+        pending = self._fabric_reset_model()
+        self._op(FABRIC_RESET, int(pending), cycles)
+
+    # CORE LIVE FLAG
+    # Only idle stretches count towards the time that the flag and its STATUS
+    # bit take to settle, so the estimate errs on the long side.
+
+    def _live_edge(self, rising):
+        self.live_target = rising
+        self.live_wait = m.live_settle_cycles(rising, self.test_mode)
+        self.registers.core_live = None
+        if self.streaming:
+            self.stream_edges.append(rising)
+
+    def live_checks(self):
+        self._op(LIVE_CHECK, 0, 1)
+
+    def status_stream(self, on):
+        if on == self.streaming:
+            raise ScheduleError(f"{self.name}: STATUS stream already {'on' if on else 'off'}")
+        self.streaming = on
+        self.stream_edges = []
+        self._op(STATUS_STREAM, 0, int(on))
+
+    def live_lead(self, low_ns, high_ns):
+        # the next rst_n edge waits for a clk edge that puts the flag's edge
+        # more than low_ns and at most high_ns before the next hclk edge
+        self._op(LIVE_LEAD, round(1000 * low_ns), round(1000 * high_ns))
+
+    def live_window(self, rising):
+        # the stream must have run from before the rst_n edge until the bit settled
+        if not self.stream_edges or self.stream_edges[-1] != rising:
+            raise ScheduleError(f"{self.name}: no streamed rst_n edge for the window")
+        if self.registers.core_live is None:
+            raise ScheduleError(f"{self.name}: window checked before CORE_LIVE settled")
+        self._op(LIVE_WINDOW, 0, int(rising))
+
+    def read_live(self):
+        if self.registers.core_live is None:
+            raise ScheduleError(f"{self.name}: CORE_LIVE read while the flag may be changing")
+        self.read_masked(m.STATUS_ADDRESS, self.registers.status(), m.STATUS_CORE_LIVE)
+
+    def poll_live(self):
+        if not self.live_target:
+            raise ScheduleError(f"{self.name}: CORE_LIVE polled during a core reset")
+        self._op(POLL_LIVE)
+        self.live_wait = 0
+        self.registers.core_live = True
+        self._snapshots_live()
+
+    # SNAPSHOT HANDSHAKE
+    # The bench judges STATUS bit 1 at every read once the checks are on. A
+    # STATUS stream can carry a write to SNAPSHOT, with rst_n falling in its
+    # data phase, and a fabric reset, in an order that the stream keeps to
+    # the hclk cycle.
+
+    def snapshot_checks(self):
+        self._op(SNAPSHOT_CHECK, 0, 1)
+
+    def stream_action(self, write=False, clear=False, core_reset=False, fabric_delay=None, fabric_edges=1):
+        if not self.streaming:
+            raise ScheduleError(f"{self.name}: stream action without a STATUS stream")
+        argument = 0
+        core = self.snapshots.core
+        if write:
+            argument |= ACTION_WRITE
+            if core == m.WAKING:
+                # the write's data phase must end before the live flag can rise
+                spent = self.release_cycles * m.CLK_PERIOD_NS \
+                    + 4 * (self.release_actions + 1) * m.HCLK_PERIOD_NS
+                if spent >= (m.LIVE_RISE_EDGE - 1) * m.CLK_PERIOD_NS:
+                    raise ScheduleError(f"{self.name}: snapshot written as the live flag may rise")
+            elif self.registers.core_live is None:
+                raise ScheduleError(f"{self.name}: snapshot written as the live flag may be changing")
+            # a fabric reset at the edge after the data phase takes the write before it is sent
+            self.snapshots.write(clear, send=fabric_delay != 0)
+        if core_reset:
+            # rst_n falls in the write's data phase, so the request sent at
+            # the end of it reaches a core already in reset
+            if not write or core != m.LIVE or fabric_delay is not None:
+                raise ScheduleError(f"{self.name}: core reset in a stream action needs a write to the live core alone")
+            argument |= ACTION_CORE_RESET
+            self._core_reset()
+            self._live_edge(False)
+        if fabric_delay is not None:
+            argument |= ACTION_FABRIC_RESET | fabric_delay | fabric_edges << 8
+            if core == m.LIVE and (not write or fabric_delay > 1):
+                # the acknowledge can return two hclk cycles after the request is sent
+                raise ScheduleError(f"{self.name}: fabric reset on the live core needs a write one cycle or less ahead")
+            if core == m.IN_RESET and (self.registers.core_live is not False
+                                       or fabric_edges < m.SNAPSHOT_FABRIC_OVERLAP):
+                raise ScheduleError(f"{self.name}: fabric reset without {m.SNAPSHOT_FABRIC_OVERLAP} hclk cycles inside a core reset")
+            if self._fabric_reset_model():
+                argument |= ACTION_PENDING_AFTER
+        self.release_actions += 1
+        self._op(STREAM_ACTION, argument, 1 | int(clear) << 1 if write else 0)
+
+    def snapshot_registers(self):
+        # the snapshot registers as the model holds them, once bit 1 reads 0
+        self._snapshots_live()
+        self.snapshots.complete()
+        self._op(POLL_SNAPSHOT)
+        self._counter_reads(*self.snapshots.registers)
 
     def end(self):
+        if self.streaming:
+            raise ScheduleError(f"{self.name}: STATUS stream still on at the end")
         self.wait_source()
         self._op(END)
 
@@ -746,6 +935,278 @@ def run_mixed(case):
     case.snapshot()
 
 
+def streamed_reset(case, rng, leads=None):
+    # STATUS is read in every hclk cycle across both edges of rst_n. Given
+    # leads, the flag falls and rises that long before the next hclk edge,
+    # else random waits move the edges against hclk.
+    case.status_stream(True)
+    case.idle(rng.randint(2, 9))
+    if leads:
+        case.live_lead(*leads[0])
+    case.core_reset_assert()
+    case.idle(m.live_settle_cycles(False, case.test_mode) + rng.randint(0, 12))
+    case.live_window(False)
+    if leads:
+        case.live_lead(*leads[1])
+    case.core_reset_release()
+    case.idle(m.live_settle_cycles(True, case.test_mode) + rng.randint(0, 12))
+    case.live_window(True)
+    case.status_stream(False)
+
+
+# Leads of the flag's edge on the next hclk edge, in ns, that together show
+# a flag one or two clk cycles late or one cycle early at another hclk edge,
+# for falls and rises alike.
+LIVE_LEADS = [(0.05, 0.35), (0.45, 0.75), (0.95, 1.25), (1.30, 1.55), (1.80, 2.10), (2.15, 2.45)]
+LIVE_SHIFTS = [m.CLK_PERIOD_NS, 2 * m.CLK_PERIOD_NS, -m.CLK_PERIOD_NS]
+
+
+def check_live_leads(name, leads):
+    for shift in LIVE_SHIFTS:
+        if not any(m.live_lead_moved(low + 0.001, shift) and m.live_lead_moved(high, shift)
+                   for low, high in leads):
+            raise ScheduleError(f"{name}: no lead shows a flag {shift:+.4f} ns off at another hclk edge")
+
+
+def status_behind_writes(case, address):
+    # a write to a configuration register, to a read-only one and to an
+    # unlisted address, each with STATUS read in its data phase
+    case.write_status(address, case.registers.read(address))
+    case.write_status(m.STATUS_ADDRESS, 0xFFFFFFFF)
+    case.write_status(m.ID_ADDRESS, 0)
+    case.write_status(0x0FC, 0xFFFFFFFF)
+
+
+def run_core_live(case):
+    # The run may follow another case in one simulation, so it takes the
+    # registers back to their reset values and clears the core before any
+    # count or beat is compared.
+    rng = case.rng
+    case.live_checks()
+    case.snapshot_checks()
+    case.idle(200)
+    case.fabric_reset(6)
+    case.read_live()
+    case.program(WIDE)
+
+    # core reset in mid-traffic
+    first = frame_words([layered_tile(rng) for _ in range(2)], rng)
+    second = frame_words([layered_tile(rng)], rng)
+    case.send(first + second)
+    case.wait_source(m.TILE_PIXELS + rng.randint(100, 600))
+    streamed_reset(case, rng)
+    case.wait_source()
+    case.snapshot()
+
+    # firmware's order after a core reset: CORE_LIVE polled, then the
+    # configuration, with STATUS read behind writes at both values of the flag
+    case.idle(300)
+    case.core_reset_assert()
+    case.idle(m.live_settle_cycles(False) + 20)
+    case.read_live()
+    status_behind_writes(case, m.scale_address(rng.randrange(m.VIEWS)))
+    case.core_reset_release()
+    case.poll_live()
+    case.read_live()
+    status_behind_writes(case, m.ZERO_PLANE_ADDRESS)
+    case.program(ODD)
+    case.send(frame_words([layered_tile(rng)], rng))
+    case.wait_source()
+    case.snapshot()
+
+    # resets during idle, each edge of the flag at its own lead on hclk
+    falls = rng.sample(LIVE_LEADS, len(LIVE_LEADS))
+    rises = rng.sample(LIVE_LEADS, len(LIVE_LEADS))
+    check_live_leads(case.name, falls)
+    check_live_leads(case.name, rises)
+    for leads in zip(falls, rises):
+        case.idle(rng.randint(300, 400))
+        streamed_reset(case, rng, leads)
+
+    # test mode, in which rst_n bypasses its synchronizer, with two resets
+    # whose leads still tell a flag a cycle late or early
+    falls = rng.sample([LIVE_LEADS[1], LIVE_LEADS[4]], 2)
+    rises = rng.sample([LIVE_LEADS[0], LIVE_LEADS[5]], 2)
+    check_live_leads(case.name, falls)
+    check_live_leads(case.name, rises)
+    case.idle(300)
+    case.test_pins(test_mode=True)
+    for leads in zip(falls, rises):
+        case.idle(rng.randint(300, 400))
+        streamed_reset(case, rng, leads)
+    case.test_pins()
+
+    case.poll_config()
+    case.send(frame_words([layered_tile(rng)], rng))
+    case.wait_source()
+    case.snapshot()
+
+
+# SNAPSHOTS ACROSS RESETS
+# Every case of the specification's table, at both parities of the request
+# toggle and with and without the error clear. The snapshot registers read
+# zero after a core reset whether or not a copy of the cleared counters was
+# made, so the bench tells a copy from none by STATUS bit 1, read in every
+# hclk cycle across the reset, and by the registers read again once counted
+# traffic has changed the counters and set the error bit.
+
+# The bench prints a case's place in this list with the parity before it
+# and its error clear, so that a failure can be found in the schedule.
+SNAPSHOT_CASES = ["none pending", "written in reset", "written before live", "in flight",
+                  "both, written in reset", "both, in flight", "copied before the reset",
+                  "fabric, not sent", "fabric, sent", "both, none pending"]
+SNAPSHOT_CORE_CASES = SNAPSHOT_CASES[:6]
+
+
+def snapshot_label(case, kind, clear=False):
+    parity = case.snapshots.parity()
+    value = SNAPSHOT_CASES.index(kind) | int(clear) << 9
+    value |= 1 << 10 if parity is None else parity << 8
+    case._op(SNAPSHOT_LABEL, 0, value)
+
+
+def snapshot_bound_cycles():
+    # from the rst_n release until a read at the bound has been judged
+    edges = m.SNAPSHOT_BOUND_EDGES + 2
+    return m.live_settle_cycles(True) + math.ceil(edges * m.HCLK_PERIOD_NS / m.CLK_PERIOD_NS)
+
+
+def error_frame(case, rng):
+    # a frame that ends inside its tile sets the error bit
+    words = frame_words([layered_tile(rng)], rng)
+    case.send(truncate_frame(words, rng.randint(200, m.TILE_PIXELS - 200)))
+    case.wait_source()
+    case.wait_output()
+
+
+def clean_frame(case, rng):
+    case.send(frame_words([layered_tile(rng)], rng))
+    case.wait_source()
+    case.wait_output()
+
+
+def set_parity(case, parity):
+    if case.config_pending:
+        case.program(ODD)
+    if parity is None:
+        return
+    if case.snapshots.parity() is None:
+        raise ScheduleError(f"{case.name}: parity unknown")
+    if case.snapshots.parity() != parity:
+        case.snapshot()
+
+
+def reset_in_stream(case, rng, write_in_reset=None, write_after_release=None, fabric=False, merged=False):
+    # rst_n low and high again with STATUS read in every hclk cycle, with a
+    # snapshot written in the reset or after it, and the fabric reset inside
+    if case.snapshots.core == m.LIVE:
+        case.core_reset_assert()
+    case.idle(m.live_settle_cycles(False) + rng.randint(0, 12))
+    if write_in_reset is not None:
+        if merged:
+            case.stream_action(write=True)
+            case.idle(rng.randint(4, 20))
+        case.stream_action(write=True, clear=write_in_reset)
+        case.idle(rng.randint(4, 40))
+    if fabric:
+        case.stream_action(fabric_delay=0, fabric_edges=rng.randint(m.SNAPSHOT_FABRIC_OVERLAP + 2, 14))
+        case.idle(rng.randint(4, 40))
+    case.core_reset_release()
+    if write_after_release is not None:
+        case.idle(rng.randint(0, 12))
+        case.stream_action(write=True, clear=write_after_release)
+    case.idle(snapshot_bound_cycles() + rng.randint(0, 12))
+    case.status_stream(False)
+    if case.config_pending:
+        case.program(ODD)
+
+
+def snapshot_core_case(case, rng, kind, parity, clear):
+    set_parity(case, parity)
+    snapshot_label(case, kind, clear)
+    case.status_stream(True)
+    case.idle(rng.randint(2, 9))
+    if kind == "none pending":
+        reset_in_stream(case, rng)
+    elif kind == "written in reset":
+        # a second write merges with the first
+        reset_in_stream(case, rng, write_in_reset=clear, merged=True)
+    elif kind == "written before live":
+        reset_in_stream(case, rng, write_after_release=clear)
+    elif kind == "in flight":
+        case.stream_action(write=True, clear=clear, core_reset=True)
+        reset_in_stream(case, rng)
+    elif kind == "both, written in reset":
+        reset_in_stream(case, rng, write_in_reset=clear, fabric=True)
+    elif kind == "both, in flight":
+        case.stream_action(write=True, clear=clear, core_reset=True)
+        reset_in_stream(case, rng, fabric=True)
+    elif kind == "copied before the reset":
+        # rst_n falls while the core may be copying, so the fabric side may
+        # see the acknowledge before the live flag falls or not
+        case.stream_action(write=True, clear=clear)
+        case.idle(rng.randint(2, 10))
+        case.core_reset_assert(maybe_copied=True)
+        reset_in_stream(case, rng)
+    elif kind == "both, none pending":
+        reset_in_stream(case, rng, fabric=True)
+    else:
+        raise ScheduleError(f"{case.name}: no case {kind}")
+
+    # The registers as the model holds them. Without the error clear they
+    # are read again once counted traffic has set the error bit, so that a
+    # later copy shows, and the next case has an error bit to clear.
+    case.snapshot_registers()
+    if not clear and kind in SNAPSHOT_CORE_CASES:
+        error_frame(case, rng)
+        case.snapshot_registers()
+
+
+def snapshot_fabric_case(case, rng, sent, parity, clear):
+    # An older copy in the registers and counters changed since, so that a
+    # copy shows, and the error bit set, so that its clear shows
+    case.snapshot()
+    set_parity(case, parity)
+    error_frame(case, rng)
+    snapshot_label(case, "fabric, sent" if sent else "fabric, not sent", clear)
+    case.status_stream(True)
+    case.idle(rng.randint(2, 9))
+    case.stream_action(write=True, clear=clear, fabric_delay=int(sent), fabric_edges=rng.randint(1, 4))
+    case.idle(rng.randint(30, 40))
+    case.status_stream(False)
+    case.program(ODD)
+    case.snapshot_registers()
+    if sent:
+        clean_frame(case, rng)
+        case.snapshot_registers()
+    case.snapshot()
+
+
+def run_snapshot_reset(case):
+    rng = case.rng
+
+    # The run may follow another case in one simulation. Both resets
+    # together set both toggles to 0 whatever it left.
+    case.snapshots.request = None
+    case.live_checks()
+    case.snapshot_checks()
+    snapshot_core_case(case, rng, "both, none pending", None, False)
+
+    for parity in (0, 1):
+        for clear in (False, True):
+            for kind in SNAPSHOT_CORE_CASES:
+                if kind != "none pending" or not clear:
+                    snapshot_core_case(case, rng, kind, parity, clear)
+            # this leaves the parity open, and both resets then set it to 0
+            snapshot_core_case(case, rng, "copied before the reset", parity, clear)
+            snapshot_core_case(case, rng, "both, none pending", None, False)
+    for parity in (0, 1):
+        for clear in (False, True):
+            for sent in (False, True):
+                snapshot_fabric_case(case, rng, sent, parity, clear)
+    case.snapshot()
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "stalls": (run_stalls, 2),
@@ -760,6 +1221,8 @@ RUNS = {
     "counters": (run_counters, 11),
     "test_mode": (run_test_mode, 12),
     "scan_enable": (run_scan_enable, 13),
+    "core_live": (run_core_live, 14),
+    "snapshot_reset": (run_snapshot_reset, 15),
 }
 
 

@@ -1,3 +1,4 @@
+import math
 from fractions import Fraction
 
 COLUMNS = 256
@@ -21,6 +22,7 @@ SNAPSHOT_ADDRESS = 0x008
 ZERO_PLANE_ADDRESS = 0x010
 ID_VALUE = 0x52504531
 ZERO_PLANE_RESET = 0x800
+STATUS_CORE_LIVE = 1 << 3
 
 
 def scale_address(view):
@@ -76,6 +78,9 @@ class Config:
 
 class Registers:
     def __init__(self):
+        # the live flag as STATUS shows it, None while it may be changing;
+        # a fabric reset leaves it as it stands
+        self.core_live = False
         self.reset()
 
     def reset(self):
@@ -103,6 +108,74 @@ class Registers:
 
     def config(self):
         return Config(self.scales, self.zero_plane)
+
+    def status(self, config_pending=False, snapshot_pending=False, error=False):
+        if self.core_live is None:
+            raise ValueError("CORE_LIVE read while the live flag may be changing")
+        value = int(config_pending) | int(snapshot_pending) << 1 | int(error) << 2
+        return value | (STATUS_CORE_LIVE if self.core_live else 0)
+
+
+# CORE LIVE FLAG
+# The flag changes at a rising clk edge counted from the rst_n edge, fewer
+# in test mode, where rst_n bypasses its synchronizer. In simulation without
+# delays the first STATUS read to show the change is the one whose address
+# phase ends at the third hclk edge after the flag's edge.
+LIVE_FALL_EDGE = 4
+LIVE_RISE_EDGE = 35
+LIVE_TEST_FALL_EDGE = 2
+LIVE_TEST_RISE_EDGE = 33
+LIVE_NEW_EDGE = 3
+CLK_PERIOD_NS = 0.8417
+HCLK_PERIOD_NS = 2.5
+
+
+def live_edge_count(rising, test_mode=False):
+    if test_mode:
+        return LIVE_TEST_RISE_EDGE if rising else LIVE_TEST_FALL_EDGE
+    return LIVE_RISE_EDGE if rising else LIVE_FALL_EDGE
+
+
+def live_change_ns(reset_ns, rising, clk_edges_ns, test_mode=False):
+    later = [edge for edge in clk_edges_ns if edge > reset_ns]
+    return later[live_edge_count(rising, test_mode) - 1]
+
+
+def live_values(before, after, edge):
+    """Values that a read ending at the given hclk edge after the flag changed can show."""
+    if edge < LIVE_NEW_EDGE:
+        return {before}
+    return {after}
+
+
+def live_reads(change_ns, before, after, read_ends_ns, hclk_edges_ns):
+    """Values for reads whose address phases end at the given hclk edges. An
+    edge at the very time of the flag's edge comes before the change."""
+    result = []
+    for end in read_ends_ns:
+        edge = sum(1 for time in hclk_edges_ns if change_ns < time <= end)
+        result.append(live_values(before, after, edge))
+    return result
+
+
+def live_first_new_ns(change_ns, hclk_edges_ns):
+    """End of the first read that shows a change of the flag, with a read at every hclk edge."""
+    values = live_reads(change_ns, False, True, hclk_edges_ns, hclk_edges_ns)
+    return next(end for end, allowed in zip(hclk_edges_ns, values) if allowed == {True})
+
+
+def live_lead_moved(lead_ns, shift_ns, hclk_period_ns=HCLK_PERIOD_NS):
+    """Whether a flag shifted by shift_ns (later if positive) shows its change
+    at another hclk edge, where the flag's edge comes lead_ns before the next
+    hclk edge."""
+    edges = [lead_ns + hclk_period_ns * k for k in range(-4, 12)]
+    return live_first_new_ns(0.0, edges) != live_first_new_ns(shift_ns, edges)
+
+
+def live_settle_cycles(rising, test_mode=False):
+    """clk cycles from the rst_n edge after which every read shows the new flag."""
+    edges = live_edge_count(rising, test_mode)
+    return edges + math.ceil((LIVE_NEW_EDGE + 1) * HCLK_PERIOD_NS / CLK_PERIOD_NS)
 
 
 # DISPARITY
@@ -374,3 +447,108 @@ class Engine:
             self.error = False
             self.error_at_close = False
         return result
+
+
+# SNAPSHOTS ACROSS RESETS
+# The handshake at the level of the bench's operations. The fabric side
+# keeps the request toggle, the written and sent flags and their error
+# clears, the core side the acknowledge toggle and the copy. A request is
+# sent as soon as the fabric side sees the live flag with no request in
+# flight.
+
+SNAPSHOT_BOUND_EDGES = 8      # hclk edges from the first read of CORE_LIVE at 1 to bit 1 at 0
+SNAPSHOT_FABRIC_OVERLAP = 8   # hclk cycles of both resets together
+SNAPSHOT_FABRIC_GAP = 16      # hclk cycles from the end of a core reset to a fabric reset
+
+LIVE = "live"
+IN_RESET = "reset"
+WAKING = "waking"
+
+
+class Snapshots:
+    def __init__(self, engine):
+        self.engine = engine
+        self.request = 0            # None where a reset leaves the parity open
+        self.waiting = False
+        self.clear_waiting = False
+        self.sent = False
+        self.clear_sent = False
+        self.core = LIVE            # as the fabric side sees the live flag
+        self.copies = 0
+        self.registers = ([0] * VIEWS, [0] * VIEWS, False)
+
+    def pending(self):
+        return self.waiting or self.sent
+
+    def parity(self):
+        return None if self.request is None else self.request & 1
+
+    def write(self, clear=False, send=True):
+        self.waiting = True
+        self.clear_waiting = self.clear_waiting or clear
+        if send:
+            self._send()
+
+    def _send(self):
+        if not self.waiting or self.sent or self.core != LIVE:
+            return
+        if self.request is not None:
+            self.request ^= 1
+        self.sent = True
+        self.clear_sent = self.clear_waiting
+        self.waiting = False
+        self.clear_waiting = False
+
+    def complete(self):
+        """The core copies every request sent to it, and the fabric side sees
+        each acknowledge, until none waits."""
+        if self.core != LIVE:
+            raise ValueError("snapshot completed without the live flag")
+        while self.sent:
+            self.registers = self.engine.snapshot(self.clear_sent)
+            self.copies += 1
+            self.sent = False
+            self.clear_sent = False
+            self._send()
+
+    def core_reset(self, maybe_copied=False):
+        """The live flag falls. A request in flight is lost and sent again,
+        without its error clear. With maybe_copied the core may have copied it
+        and the fabric side seen the acknowledge before the flag fell. The
+        registers read the same either way, and the parity is left open."""
+        if self.sent:
+            if maybe_copied:
+                self.request = None
+            self.sent = False
+            self.clear_sent = False
+            self.waiting = True
+        self.engine.core_reset()
+        self.registers = ([0] * VIEWS, [0] * VIEWS, False)
+        self.core = IN_RESET
+
+    def core_release(self):
+        if self.core != IN_RESET:
+            raise ValueError("core released outside a reset")
+        self.core = WAKING
+
+    def live_seen(self):
+        """The fabric side sees the live flag again. The acknowledge has taken
+        the request meanwhile, so only a snapshot written or lost is sent."""
+        if self.core != WAKING:
+            raise ValueError("live flag seen outside a core wake-up")
+        self.core = LIVE
+        self._send()
+
+    def fabric_reset(self):
+        """Returns whether a snapshot stays pending. A request sent to the live
+        core is kept and completes once; without the live flag the request
+        takes the cleared acknowledge."""
+        if self.core == WAKING:
+            raise ValueError("fabric reset while the acknowledge follows the request")
+        self.waiting = False
+        self.clear_waiting = False
+        if self.core == IN_RESET:
+            self.sent = False
+            self.clear_sent = False
+            self.request = 0
+        return self.pending()

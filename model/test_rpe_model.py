@@ -207,5 +207,287 @@ class FetchWindowTest(unittest.TestCase):
         self.assertEqual(self.short_steps(4, flat), 0)
 
 
+class CoreLiveTest(unittest.TestCase):
+    # clock edges as the bench makes them
+    CLK_EDGES = [0.4208 + 0.8417 * k for k in range(200)]
+    HCLK_EDGES = [1.5633 + 2.5004 * k for k in range(70)]
+
+    def test_status_bit(self):
+        registers = m.Registers()
+        self.assertEqual(registers.status(), 0)
+        registers.core_live = True
+        self.assertEqual(registers.status(), 0x8)
+        self.assertEqual(registers.status(config_pending=True, error=True), 0xD)
+        self.assertEqual(registers.status(True, True, True) >> 4, 0)
+        registers.core_live = None
+        with self.assertRaises(ValueError):
+            registers.status()
+
+    def test_fabric_reset_keeps_flag(self):
+        registers = m.Registers()
+        registers.core_live = True
+        registers.write(m.ZERO_PLANE_ADDRESS, 0x123)
+        registers.reset()
+        self.assertEqual(registers.read(m.ZERO_PLANE_ADDRESS), m.ZERO_PLANE_RESET)
+        self.assertEqual(registers.status(), m.STATUS_CORE_LIVE)
+
+    def test_flag_edges(self):
+        clk = self.CLK_EDGES
+        self.assertEqual(m.live_change_ns(clk[10] + 0.29, False, clk), clk[14])
+        self.assertEqual(m.live_change_ns(clk[20] + 0.37, True, clk), clk[55])
+        # an edge at the time of rst_n's own edge is not counted
+        self.assertEqual(m.live_change_ns(clk[30], True, clk), clk[65])
+
+    def test_flag_edges_in_test_mode(self):
+        clk = self.CLK_EDGES
+        self.assertEqual(m.live_change_ns(clk[10] + 0.29, False, clk, test_mode=True), clk[12])
+        self.assertEqual(m.live_change_ns(clk[20] + 0.37, True, clk, test_mode=True), clk[53])
+
+    def test_window(self):
+        for before, after in ((False, True), (True, False)):
+            self.assertEqual(m.live_values(before, after, 0), {before})
+            self.assertEqual(m.live_values(before, after, 2), {before})
+            self.assertEqual(m.live_values(before, after, 3), {after})
+            self.assertEqual(m.live_values(before, after, 4), {after})
+            self.assertEqual(m.live_values(before, after, 40), {after})
+
+    def test_reads_around_a_rise(self):
+        # a read ending at every hclk edge from rst_n rising to 30 edges later
+        clk, hclk = self.CLK_EDGES, self.HCLK_EDGES
+        release = clk[24] + 0.37
+        change = m.live_change_ns(release, True, clk)
+        ends = [edge for edge in hclk if edge > release][:30]
+        values = m.live_reads(change, False, True, ends, hclk)
+        first = next(index for index, allowed in enumerate(values) if True in allowed)
+        self.assertEqual(ends[first], [edge for edge in hclk if edge > change][2])
+        self.assertEqual(ends[first], m.live_first_new_ns(change, hclk))
+        self.assertTrue(all(allowed == {False} for allowed in values[:first]))
+        self.assertTrue(all(allowed == {True} for allowed in values[first:]))
+        # the flag rises 35 clk cycles after rst_n, about 12 hclk cycles
+        self.assertIn(first, (13, 14))
+
+    def test_edge_on_the_flag_edge(self):
+        change = self.HCLK_EDGES[5]
+        values = m.live_reads(change, True, False, self.HCLK_EDGES[5:10], self.HCLK_EDGES)
+        self.assertEqual(values, [{True}, {True}, {True}, {False}, {False}])
+
+    def test_late_and_early_flags(self):
+        # A flag one clk cycle late shows its change an hclk edge later when
+        # an hclk edge falls within that cycle after the flag's edge, and one
+        # cycle early an edge sooner when an hclk edge falls within the cycle
+        # before it.
+        period = m.CLK_PERIOD_NS
+        for lead in (0.1, 0.5, 0.8):
+            self.assertTrue(m.live_lead_moved(lead, period))
+            self.assertTrue(m.live_lead_moved(lead, 2 * period))
+            self.assertFalse(m.live_lead_moved(lead, -period))
+        for lead in (1.0, 1.5):
+            self.assertFalse(m.live_lead_moved(lead, period))
+            self.assertTrue(m.live_lead_moved(lead, 2 * period))
+        for lead in (1.9, 2.4):
+            self.assertFalse(m.live_lead_moved(lead, period))
+            self.assertFalse(m.live_lead_moved(lead, 2 * period))
+            self.assertTrue(m.live_lead_moved(lead, -period))
+        # an hclk edge at the time of the late flag's edge still samples the old value
+        self.assertTrue(m.live_lead_moved(period, period))
+
+    def test_settle_cycles(self):
+        # the read ending at the 3rd hclk edge after the flag's edge is checked within these cycles
+        for rising, test_mode, edges in ((True, False, 35), (False, False, 4), (True, True, 33), (False, True, 2)):
+            cycles = m.live_settle_cycles(rising, test_mode)
+            self.assertGreaterEqual((cycles - edges) * m.CLK_PERIOD_NS,
+                                    (m.LIVE_NEW_EDGE + 1) * 2.5004)
+
+
+class SnapshotTest(unittest.TestCase):
+    ZERO = ([0] * m.VIEWS, [0] * m.VIEWS, False)
+
+    def start(self, parity):
+        engine = m.Engine()
+        snapshots = m.Snapshots(engine)
+        snapshots.request = parity
+        self.count(engine, 5)
+        return snapshots
+
+    def count(self, engine, base):
+        # counters and the error bit as a tile with a wrong flag leaves them
+        engine.holes = [base + view for view in range(m.VIEWS)]
+        engine.fills = [3 * base + view for view in range(m.VIEWS)]
+        engine.error = True
+        engine.error_at_close = True
+
+    def counters(self, snapshots):
+        engine = snapshots.engine
+        return (list(engine.holes), list(engine.fills), engine.error)
+
+    def across_core_reset(self, snapshots, write_in_reset=None, write_after_release=None):
+        trace = [snapshots.pending()]
+        snapshots.core_reset()
+        trace.append(snapshots.pending())
+        if write_in_reset is not None:
+            snapshots.write(write_in_reset)
+        snapshots.core_release()
+        if write_after_release is not None:
+            snapshots.write(write_after_release)
+        trace.append(snapshots.pending())
+        snapshots.live_seen()
+        snapshots.complete()
+        trace.append(snapshots.pending())
+        return trace
+
+    def outcome(self, scenario):
+        # every scenario gives the same at both parities
+        results = []
+        for parity in (0, 1):
+            snapshots = self.start(parity)
+            trace = scenario(snapshots)
+            results.append((trace, snapshots.registers, snapshots.copies, snapshots.engine.error))
+        self.assertEqual(results[0], results[1])
+        return results[0]
+
+    def test_normal_operation(self):
+        snapshots = self.start(0)
+        snapshots.write()
+        self.assertTrue(snapshots.pending())
+        snapshots.complete()
+        self.assertEqual(snapshots.registers, self.counters(snapshots))
+        self.assertEqual((snapshots.request, snapshots.copies), (1, 1))
+        snapshots.write(clear=True)
+        snapshots.complete()
+        self.assertTrue(snapshots.registers[2])
+        self.assertFalse(snapshots.engine.error)
+        self.assertEqual((snapshots.request, snapshots.copies), (0, 2))
+
+    def test_core_reset_with_none_pending(self):
+        def scenario(snapshots):
+            snapshots.write()
+            snapshots.complete()
+            return self.across_core_reset(snapshots)
+        trace, registers, copies, error = self.outcome(scenario)
+        self.assertEqual(trace, [False] * 4)
+        self.assertEqual((registers, copies, error), (self.ZERO, 1, False))
+
+    def test_written_in_reset(self):
+        for clear in (False, True):
+            trace, registers, copies, error = self.outcome(
+                lambda snapshots: self.across_core_reset(snapshots, write_in_reset=clear))
+            self.assertEqual(trace, [False, False, True, False])
+            self.assertEqual((registers, copies, error), (self.ZERO, 1, False))
+
+    def test_written_before_live(self):
+        trace, registers, copies, _ = self.outcome(
+            lambda snapshots: self.across_core_reset(snapshots, write_after_release=True))
+        self.assertEqual(trace, [False, False, True, False])
+        self.assertEqual((registers, copies), (self.ZERO, 1))
+
+    def test_merged_in_reset(self):
+        def scenario(snapshots):
+            snapshots.core_reset()
+            snapshots.write()
+            snapshots.write(clear=True)
+            snapshots.core_release()
+            snapshots.live_seen()
+            snapshots.complete()
+            return []
+        _, registers, copies, _ = self.outcome(scenario)
+        self.assertEqual((registers, copies), (self.ZERO, 1))
+
+    def test_pending_when_core_reset_starts(self):
+        def scenario(snapshots):
+            snapshots.write(clear=True)
+            self.assertTrue(snapshots.sent)
+            return self.across_core_reset(snapshots)
+        for parity in (0, 1):
+            snapshots = self.start(parity)
+            scenario(snapshots)
+            # lost and sent again
+            self.assertEqual(snapshots.request, parity)
+        trace, registers, copies, error = self.outcome(scenario)
+        self.assertEqual(trace, [True, True, True, False])
+        self.assertEqual((registers, copies, error), (self.ZERO, 1, False))
+
+    def test_error_clear_not_sent_again(self):
+        snapshots = self.start(0)
+        snapshots.write(clear=True)
+        snapshots.core_reset()
+        snapshots.core_release()
+        snapshots.live_seen()
+        self.assertTrue(snapshots.sent)
+        self.assertFalse(snapshots.clear_sent)
+
+    def test_copy_made_before_the_reset(self):
+        snapshots = self.start(1)
+        snapshots.write()
+        snapshots.core_reset(maybe_copied=True)
+        self.assertIsNone(snapshots.parity())
+        snapshots.core_release()
+        snapshots.live_seen()
+        snapshots.complete()
+        self.assertEqual((snapshots.registers, snapshots.pending()), (self.ZERO, False))
+
+    def test_fabric_reset_before_sending(self):
+        def scenario(snapshots):
+            snapshots.write()
+            snapshots.complete()
+            self.count(snapshots.engine, 9)
+            snapshots.write(clear=True, send=False)
+            return [snapshots.fabric_reset()]
+        trace, registers, copies, error = self.outcome(scenario)
+        self.assertEqual(trace, [False])
+        # the older copy stays, and the error bit keeps its value
+        self.assertEqual(registers[0][0], 5)
+        self.assertEqual((copies, error), (1, True))
+
+    def test_fabric_reset_after_sending(self):
+        def scenario(snapshots):
+            snapshots.write()
+            snapshots.complete()
+            self.count(snapshots.engine, 9)
+            snapshots.write(clear=True)
+            trace = [snapshots.fabric_reset()]
+            snapshots.complete()
+            return trace
+        trace, registers, copies, error = self.outcome(scenario)
+        self.assertEqual(trace, [True])
+        self.assertEqual(registers[0][0], 9)
+        self.assertTrue(registers[2])
+        self.assertEqual((copies, error), (2, False))
+
+    def test_both_resets(self):
+        def in_reset(snapshots):
+            snapshots.core_reset()
+            snapshots.write(clear=True)
+            return [snapshots.fabric_reset()]
+
+        def in_flight(snapshots):
+            snapshots.write(clear=True)
+            snapshots.core_reset()
+            return [snapshots.fabric_reset()]
+
+        for scenario in (in_reset, in_flight):
+            trace, registers, copies, error = self.outcome(scenario)
+            self.assertEqual(trace, [False])
+            self.assertEqual((registers, copies, error), (self.ZERO, 0, False))
+        for parity in (0, 1):
+            snapshots = self.start(parity)
+            in_flight(snapshots)
+            self.assertEqual(snapshots.request, 0)
+            snapshots.core_release()
+            snapshots.live_seen()
+            snapshots.complete()
+            self.assertEqual(snapshots.copies, 0)
+
+    def test_refused_orders(self):
+        snapshots = self.start(0)
+        snapshots.core_reset()
+        with self.assertRaises(ValueError):
+            snapshots.complete()
+        snapshots.core_release()
+        with self.assertRaises(ValueError):
+            snapshots.fabric_reset()
+        with self.assertRaises(ValueError):
+            snapshots.core_release()
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -318,6 +318,7 @@ module rpe_top #(
   logic         snapshot_clear;
   logic         config_pending;
   logic         snapshot_pending;
+  logic         core_live_fabric;
 
   top_ahb u_ahb (
     .hclk             (hclk),
@@ -337,6 +338,7 @@ module rpe_top #(
     .snapshot_clear   (snapshot_clear),
     .config_pending   (config_pending),
     .snapshot_pending (snapshot_pending),
+    .core_live        (core_live_fabric),
     .holes            (holes),
     .fills            (fills),
     .snapshot_error   (snapshot_error)
@@ -354,6 +356,7 @@ module rpe_top #(
     .snapshot_clear   (snapshot_clear),
     .config_pending   (config_pending),
     .snapshot_pending (snapshot_pending),
+    .live_fabric      (core_live_fabric),
     .clk              (clk),
     .rst_n            (core_rst_n),
     .config_lock      (config_lock),

@@ -18,6 +18,7 @@ module top_ahb (
   output logic         snapshot_clear,
   input  logic         config_pending,
   input  logic         snapshot_pending,
+  input  logic         core_live,         // live flag after the hclk synchronizer
   input  logic [255:0] holes,
   input  logic [255:0] fills,
   input  logic         snapshot_error
@@ -92,12 +93,13 @@ module top_ahb (
   // READ MUX
   logic [9:0]  read_index;
   logic [31:0] read_value;
-  logic [2:0]  status;
+  logic [3:0]  status;
   logic [2:0]  counter_view;
 
   assign read_index   = ahb_haddr[11:2];
   assign counter_view = read_index[3:1];
-  assign status       = {snapshot_error,
+  assign status       = {core_live,
+                         snapshot_error,
                          snapshot_pending || snapshot_write,
                          config_pending || config_write};
 
@@ -106,7 +108,7 @@ module top_ahb (
     if (read_index == INDEX_ID)
       read_value = ID_VALUE;
     if (read_index == INDEX_STATUS)
-      read_value = {29'd0, status};
+      read_value = {28'd0, status};
     if (read_index == INDEX_ZERO_PLANE)
       read_value = {20'd0, zero_plane_next};
     if (read_index[9:3] == 7'h01)

@@ -2,39 +2,9 @@ include = "signoff/rpe_top.limits.toml"
 design = "designs/rpe_top.json"
 
 [files]
-synth = "build/rpe_top_eco/synth.v"
-def = "build/rpe_top_eco/final/rpe_top.def"
-gds = "build/rpe_top_eco/final/rpe_top.gds"
-
-# Release 1.4 is release 1.3's routed top with a metal-only patch on its spare cells.
-[frozen]
-start = "build/rpe_top/final/rpe_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the patch reroutes only the nets whose pins it changed, all of which lay on M1 to M4 before it, on M2 to M4, so the masks from V4 up, which hold the spine's trunks, the clock trunk and the power grid, stay as they were"
-
-# ECO TARGETS
-# Release 1.4 changes metal only, and reroutes no net but the 37 whose pins the patch
-# changes.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 37
+synth = "build/rpe_top/synth.v"
+def = "build/rpe_top/final/rpe_top.def"
+gds = "build/rpe_top/final/rpe_top.gds"
 
 # PORT BUDGETS
 # Shift keeps the functional port budgets, so the source, interleaver and
@@ -142,90 +112,64 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 # FAULTS
-# The changed RTL is a patch to the frozen RTL, so these faults change that patch, and the
-# fixed sources, which the design description names, are made again from it.
-# The snapshot case's beat file is over 1 MB, which sign-off copies into a fault's build only
-# when a fault names it, so each fault that the bench must catch names it.
+# Planted faults of STATUS bit 3 (release 1.2) and of the snapshot handshake across resets
+# (release 1.4). The first two of release 1.4 are its change undone, the acknowledge's
+# reset of release 1.3 and the lost request left unsent; the others are mutants of each
+# new term. Without the acknowledge's clear, only a four-state run shows the toggles
+# unknown after power-up, so that one fails the reset check.
 [[fault]]
 patch = "tests/cases/faults/core_live_stuck.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/core_live_unsynchronized.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/core_live_late.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/core_live_write_phase.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
-# Release 1.4's faults change the snapshot patch in the same way. The first two are the
-# acknowledge's reset of release 1.3 and the lost request left unsent; the others are
-# mutants of each new term. Without the acknowledge's clear, only a four-state run shows
-# the toggles unknown after power-up, so that one fails the reset check.
 [[fault]]
 patch = "tests/cases/faults/snapshot_ack_reset.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_repeat.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_pending_toggles.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_request_dropped.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_clear_reset.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_lost_live.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_ack_inverted.patch"
-build = "make fix-sources"
 fails = "bench"
-needs = ["build/fix/tests/cases/snapshot_reset.out.hex"]
 
 [[fault]]
 patch = "tests/cases/faults/snapshot_ack_no_clear.patch"
-build = "make fix-sources"
 command = "checks/reset_xsim"
 says = "UNKNOWN"
 
 # An unsynchronized request is a fault of the crossing's structure, which the bench cannot
-# see. The reference netlist of the faulty RTL stands in for the layout, as the crossing
-# check needs only the netlist.
+# see. The synthesized netlist of the faulty RTL, written as an unplaced DEF, stands in for
+# the layout, as the crossing check needs only the netlist.
 [[fault]]
 patch = "tests/cases/faults/snapshot_unsynchronized.patch"
-build = "make build/rpe_top_eco/reference.def && mkdir -p build/rpe_top_eco/final && cp build/rpe_top_eco/reference.def build/rpe_top_eco/final/rpe_top.def"
+build = "make build/rpe_top/reference.def && mkdir -p build/rpe_top/final && cp build/rpe_top/reference.def build/rpe_top/final/rpe_top.def"
 fails = "crossings:synchroniser/u_cdc.config_request"

@@ -19,6 +19,7 @@ module rpe_tb;
   localparam int RESET_EDGES     = 5;       // edges sampling rst_n low before outputs must show it
   localparam int QUIET_CYCLES    = 1000;    // watched for stray beats at the end
   localparam real CLK_PERIOD_NS  = 0.8417;
+  localparam real HCLK_PERIOD_NS = 2.5004;
 
   // OPERATION CODES
   localparam logic [7:0] OP_END                = 8'h00;
@@ -49,6 +50,15 @@ module rpe_tb;
   localparam logic [7:0] OP_REPEAT_SOURCE      = 8'h19;
   localparam logic [7:0] OP_REPEAT_BEATS       = 8'h1A;
   localparam logic [7:0] OP_TEST_PINS          = 8'h1B;
+  localparam logic [7:0] OP_LIVE_CHECK         = 8'h1C;
+  localparam logic [7:0] OP_STATUS_STREAM      = 8'h1D;
+  localparam logic [7:0] OP_LIVE_WINDOW        = 8'h1E;
+  localparam logic [7:0] OP_POLL_LIVE          = 8'h1F;
+  localparam logic [7:0] OP_LIVE_LEAD          = 8'h20;
+  localparam logic [7:0] OP_WRITE_STATUS       = 8'h21;
+  localparam logic [7:0] OP_SNAPSHOT_CHECK     = 8'h22;
+  localparam logic [7:0] OP_STREAM_ACTION      = 8'h23;
+  localparam logic [7:0] OP_SNAPSHOT_LABEL     = 8'h24;
 
   // REGISTERS
   localparam logic [11:0] STATUS_ADDRESS   = 12'h004;
@@ -70,8 +80,8 @@ module rpe_tb;
   initial begin
     #0.3131;
     forever begin
-      #1.2502 hclk = 1'b1;
-      #1.2502 hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2) hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2) hclk = 1'b0;
     end
   end
 
@@ -135,6 +145,7 @@ module rpe_tb;
   logic [63:0]  operations [OPERATION_DEPTH];
   string        test_name = "workload";
   string        case_dir = "tests/cases";  // other TAPS builds read cases generated for them
+  string        next_name = "";             // a second case run after the first
   int unsigned  seed = 1;
 
   // A repeated block at the end of a run is stored once. Its words are
@@ -396,11 +407,11 @@ module rpe_tb;
 
   // the read's address phase overlaps the write's data phase
   task automatic ahb_write_read(input logic [11:0] address, input logic [31:0] data,
-                                output logic [31:0] read_data);
+                                input logic [11:0] read_address, output logic [31:0] read_data);
     ahb_align();
     ahb_address(address, 1'b1);
     @(posedge hclk);
-    ahb_address(address, 1'b0);
+    ahb_address(read_address, 1'b0);
     ahb_hwdata <= #HOLD_NS data;
     @(posedge hclk);
     ahb_idle();
@@ -408,11 +419,11 @@ module rpe_tb;
     read_data = ahb_hrdata;
   endtask
 
-  task automatic ahb_poll(input int status_bit, input string what);
+  task automatic ahb_poll(input int status_bit, input string what, input logic level = 1'b0);
     logic [31:0] status;
     for (int i = 0; i < POLL_LIMIT; i++) begin
       ahb_read(STATUS_ADDRESS, status);
-      if (status[status_bit] === 1'b0)
+      if (status[status_bit] === level)
         return;
     end
     fail($sformatf("%s still pending after %0d STATUS reads", what, POLL_LIMIT));
@@ -440,6 +451,358 @@ module rpe_tb;
     // released on an edge, the caller's next transfer goes out in the first cycle
     hresetn <= #HOLD_NS 1'b1;
     ahb_idle();
+  endtask
+
+  // STATUS STREAM
+  // One read of STATUS in every hclk cycle, until the control loop stops it.
+  // The schedule makes no other bus access meanwhile.
+  logic status_streaming = 1'b0;
+  logic stream_running = 1'b0;
+
+  task automatic status_stream();
+    @(posedge hclk);
+    while (status_streaming) begin
+      if (stream_action_due) begin
+        stream_action();
+        stream_action_due = 1'b0;
+      end else begin
+        ahb_address(STATUS_ADDRESS, 1'b0);
+        @(posedge hclk);
+      end
+    end
+    ahb_idle();
+    @(posedge hclk);
+    stream_running = 1'b0;
+  endtask
+
+  // STREAM ACTIONS
+  // The control loop hands the stream a write to SNAPSHOT, a fabric reset or
+  // both, which it makes between its reads in an exact order of hclk cycles.
+  // STATUS is read in the data phase of the write. rst_n can fall in that
+  // data phase, so that the request sent at its end finds the core in reset.
+  localparam int ACTION_WRITE        = 19;
+  localparam int ACTION_CORE_RESET   = 18;
+  localparam int ACTION_PENDING      = 17;   // a snapshot stays pending after the fabric reset
+  localparam int ACTION_FABRIC_RESET = 16;
+
+  logic        stream_action_due = 1'b0;
+  logic [23:0] stream_argument;
+  logic [31:0] stream_data;
+
+  task automatic stream_action();
+    if (stream_argument[ACTION_WRITE]) begin
+      ahb_address(SNAPSHOT_ADDRESS, 1'b1);
+      @(posedge hclk);
+      ahb_address(STATUS_ADDRESS, 1'b0);
+      ahb_hwdata <= #HOLD_NS stream_data;
+      if (stream_argument[ACTION_CORE_RESET]) begin
+        @(posedge clk);
+        #0.29;
+        rst_n = 1'b0;
+      end
+      @(posedge hclk);
+    end
+    if (stream_argument[ACTION_FABRIC_RESET]) begin
+      // reads between the write and the first edge that samples hresetn low
+      repeat (stream_argument[7:0]) begin
+        ahb_address(STATUS_ADDRESS, 1'b0);
+        @(posedge hclk);
+      end
+      hresetn <= #HOLD_NS 1'b0;
+      ahb_idle();
+      repeat (stream_argument[15:8]) @(posedge hclk);
+      hresetn <= #HOLD_NS 1'b1;
+    end
+  endtask
+
+  // CORE LIVE FLAG
+  // The bench places the flag's edges by counting clk edges from its own
+  // rst_n edges, with the counts of test mode when test_mode is high at the
+  // rst_n edge. The counts hold only with scan_en low and test_mode steady
+  // until the flag's edge, so no case with the checks on does otherwise.
+  localparam int LIVE_FALL_EDGE      = 4;    // clk edges after rst_n falls
+  localparam int LIVE_RISE_EDGE      = 35;   // clk edges after rst_n rises
+  localparam int LIVE_TEST_FALL_EDGE = 2;
+  localparam int LIVE_TEST_RISE_EDGE = 33;
+  localparam int LIVE_NEW_EDGE       = 3;    // hclk edges after the flag's edge
+  localparam int LIVE_TRACKED_EDGES  = 8;
+
+  function automatic int live_edge_count(input logic rising, input logic in_test_mode);
+    if (in_test_mode)
+      return rising ? LIVE_TEST_RISE_EDGE : LIVE_TEST_FALL_EDGE;
+    return rising ? LIVE_RISE_EDGE : LIVE_FALL_EDGE;
+  endfunction
+
+  logic    live_checking = 1'b0;
+  logic    live_flag = 1'bx;
+  logic    live_before = 1'bx;
+  int      live_changes = 0;
+  realtime live_change_ns = 0.0;
+  realtime live_edge_ns = 0.0;        // first hclk edge after the flag's edge
+  int      live_edges = 0;            // hclk edges since the flag's edge
+  logic [LIVE_TRACKED_EDGES:1] live_probed = '0;
+  int      live_first_new = 0;
+  realtime live_first_new_ns = 0.0;
+  int      reset_changes = 0;
+  realtime reset_change_ns = 0.0;
+  int      reset_clk_edges = 0;       // clk edges since rst_n changed
+  int      reset_hclk_edges = 0;
+  logic    reset_test_mode = 1'b0;    // test_mode at the last rst_n edge
+  logic [2:1] reset_reads = 'x;       // bit 3 read at the first two hclk edges after rst_n changed
+
+  always @(rst_n) begin : reset_edges
+    reset_changes++;
+    reset_change_ns = $realtime;
+    reset_clk_edges = 0;
+    reset_hclk_edges = 0;
+    reset_test_mode = test_mode === 1'b1;
+    reset_reads = 'x;
+  end
+
+  // The power-up reset counts from time 0.
+  always @(posedge clk) begin : live_timeline
+    reset_clk_edges++;
+    if ((rst_n === 1'b0 && reset_clk_edges == live_edge_count(1'b0, reset_test_mode))
+        || (rst_n === 1'b1 && reset_clk_edges == live_edge_count(1'b1, reset_test_mode))) begin
+      live_before = live_flag;
+      live_flag = rst_n;
+      live_changes++;
+      live_change_ns = $realtime;
+      live_edges = 0;
+      live_probed = '0;
+      live_first_new = 0;
+    end
+  end
+
+  // Reads ending at the first or second hclk edge after the flag's edge show
+  // the old value, and from the third on the new one.
+  function automatic logic live_allowed(input logic seen, input logic old_value, input logic new_value,
+                                        input int edges);
+    if ($isunknown(seen))
+      return 1'b0;
+    if (edges < LIVE_NEW_EDGE)
+      return $isunknown(old_value) || seen === old_value;
+    return $isunknown(new_value) || seen === new_value;
+  endfunction
+
+  logic    status_due = 1'b0;
+  logic    status_before;
+  logic    status_after;
+  int      status_edges;
+  int      status_change;
+  realtime status_change_ns;
+  int      status_reset_edges;
+  int      status_reset_change;
+  realtime status_end_ns;
+
+  // An hclk edge at the very time of a clk or rst_n edge comes before it,
+  // whichever process runs first.
+  always @(posedge hclk) begin : live_monitor
+    logic seen;
+
+    if ($realtime > live_change_ns) begin
+      live_edges++;
+      if (live_edges == 1)
+        live_edge_ns = $realtime;
+    end
+    if ($realtime > reset_change_ns)
+      reset_hclk_edges++;
+
+    // data phase of a STATUS read
+    if (status_due) begin
+      seen = ahb_hrdata[3];
+      if (live_checking) begin
+        if (ahb_hrdata[31:4] !== 28'h0)
+          fail($sformatf("STATUS read %h, bits 31:4 not zero", ahb_hrdata));
+        if (!live_allowed(seen, status_before, status_after, status_edges))
+          fail($sformatf("CORE_LIVE %b in a STATUS read ending at %0.3f ns, hclk edge %0d after the live flag went from %b to %b at %0.3f ns",
+                         seen, status_end_ns, status_edges, status_before, status_after, status_change_ns));
+      end
+      if (status_change == live_changes && status_edges >= 1 && status_edges <= LIVE_TRACKED_EDGES) begin
+        live_probed[status_edges] = 1'b1;
+        if (live_first_new == 0 && status_after !== status_before && seen === status_after) begin
+          live_first_new = status_edges;
+          live_first_new_ns = status_end_ns;
+        end
+      end
+      if (status_reset_change == reset_changes && status_reset_edges >= 1 && status_reset_edges <= 2)
+        reset_reads[status_reset_edges] = seen;
+    end
+
+    // address phase ending at this edge
+    status_due = hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1
+                 && ahb_hwrite === 1'b0 && ahb_haddr[11:2] === STATUS_ADDRESS[11:2];
+    status_before = live_before;
+    status_after = live_flag;
+    status_edges = live_edges;
+    status_change = live_changes;
+    status_change_ns = live_change_ns;
+    status_reset_edges = reset_hclk_edges;
+    status_reset_change = reset_changes;
+    status_end_ns = $realtime;
+  end
+
+  // The last change of the flag must have been seen by reads ending at
+  // every hclk edge up to the third, and rst_n's own edge by reads ending
+  // at the first two hclk edges after it.
+  task automatic live_window(input logic rising);
+    string change;
+    change = rising ? "rise" : "fall";
+    if (live_flag !== rising || live_before !== !rising) begin
+      fail($sformatf("no %s of the live flag before the window check", change));
+      return;
+    end
+    if (live_probed[LIVE_NEW_EDGE:1] !== '1)
+      fail($sformatf("STATUS not read at every hclk edge from 1 to %0d after the flag's %s (edges %b)",
+                     LIVE_NEW_EDGE, change, live_probed));
+    else if (live_first_new == 0)
+      fail($sformatf("CORE_LIVE did not show the %s by hclk edge %0d after the flag", change, LIVE_TRACKED_EDGES));
+    else if (live_first_new != LIVE_NEW_EDGE)
+      fail($sformatf("CORE_LIVE showed the %s first at hclk edge %0d after the flag, not at %0d",
+                     change, live_first_new, LIVE_NEW_EDGE));
+    if (reset_reads !== {2{!rising}})
+      fail($sformatf("CORE_LIVE read %b at the first two hclk edges after rst_n changed, expected %b",
+                     reset_reads, {2{!rising}}));
+    $display("CORE_LIVE %s: rst_n at %0.3f ns, flag at %0.3f ns, hclk edge 1 %0.3f ns after it, first new value at hclk edge %0d (%0.3f ns)",
+             change, reset_change_ns, live_change_ns, live_edge_ns - live_change_ns, live_first_new,
+             live_first_new_ns);
+  endtask
+
+  // SNAPSHOT HANDSHAKE
+  // With the checks on, STATUS bit 1 is judged at every read from the bus
+  // alone. It reads 0 with no snapshot pending and 1 from a write to
+  // SNAPSHOT until its first read at 0, which must show CORE_LIVE at 1. A
+  // snapshot pending at the first read of CORE_LIVE at 1 after one at 0
+  // reads 0 by the read ending at the eighth hclk edge after that one. A
+  // fabric reset leaves a snapshot pending only where the schedule says so.
+  localparam int SNAPSHOT_BOUND_EDGES = 8;
+
+  logic   snapshot_checking = 1'b0;
+  logic   snapshot_expected = 1'b0;     // bit 1 reads 1 until it falls
+  logic   snapshot_after_fabric = 1'b0;
+  longint snapshot_bound = -1;          // hclk edge of the last read that may still show 1
+  logic   live_read_low = 1'b0;         // CORE_LIVE read 0 since it last read 1
+  logic   snapshot_write_due = 1'b0;
+  logic   snapshot_read_due = 1'b0;
+  longint snapshot_read_edge = 0;
+  realtime snapshot_read_ns = 0.0;
+  longint hclk_edges = 0;
+  int     snapshot_reads = 0;
+  int     snapshot_falls = 0;
+  int     snapshot_bounded = 0;
+
+  function automatic void snapshot_fail(input string message);
+    if (snapshot_checking)
+      fail($sformatf("%s, STATUS read ending at hclk edge %0d (%0.3f ns)", message, snapshot_read_edge,
+                     snapshot_read_ns));
+  endfunction
+
+  // The state follows every write and read, and only the judgement waits
+  // for the checks, so that a case can turn them on after another case.
+  always @(posedge hclk) begin : snapshot_monitor
+    logic pending;
+    logic live;
+
+    hclk_edges++;
+
+    // data phase of a STATUS read
+    if (snapshot_read_due) begin
+      pending = ahb_hrdata[1];
+      live = ahb_hrdata[3];
+      if (snapshot_checking)
+        snapshot_reads++;
+      if ($isunknown(pending) || $isunknown(live)) begin
+        snapshot_fail($sformatf("STATUS %h unknown", ahb_hrdata));
+      end else if (!snapshot_expected && pending) begin
+        // followed as pending from here, so that one error stands for the episode
+        snapshot_fail("STATUS bit 1 reads 1 with no snapshot pending");
+        snapshot_expected = 1'b1;
+      end else if (snapshot_expected && !pending) begin
+        if (!live)
+          snapshot_fail("STATUS bit 1 fell with CORE_LIVE at 0");
+        if (snapshot_bound >= 0) begin
+          if (snapshot_read_edge > snapshot_bound)
+            snapshot_fail($sformatf("no STATUS read at hclk edge %0d to show the snapshot done", snapshot_bound));
+          else if (snapshot_checking)
+            snapshot_bounded++;
+        end
+        snapshot_expected = 1'b0;
+        snapshot_bound = -1;
+        if (snapshot_checking)
+          snapshot_falls++;
+      end else if (snapshot_expected && snapshot_bound >= 0 && snapshot_read_edge >= snapshot_bound) begin
+        snapshot_fail($sformatf("STATUS bit 1 still 1 %0d hclk edges after the first read of CORE_LIVE at 1",
+                                SNAPSHOT_BOUND_EDGES));
+        snapshot_bound = -1;
+      end
+      if (live === 1'b0)
+        live_read_low = 1'b1;
+      if (live === 1'b1 && live_read_low) begin
+        live_read_low = 1'b0;
+        if (snapshot_expected)
+          snapshot_bound = snapshot_read_edge + SNAPSHOT_BOUND_EDGES;
+      end
+    end
+
+    if (hresetn !== 1'b1) begin
+      snapshot_expected = snapshot_after_fabric;
+      snapshot_bound = -1;
+      snapshot_write_due = 1'b0;
+      snapshot_read_due = 1'b0;
+    end else begin
+      // a write to SNAPSHOT counts from the end of its data phase
+      if (snapshot_write_due && ahb_hwdata[0] === 1'b1) begin
+        snapshot_expected = 1'b1;
+        snapshot_bound = -1;
+      end
+      snapshot_write_due = ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1
+                           && ahb_hwrite === 1'b1 && ahb_haddr[11:2] === SNAPSHOT_ADDRESS[11:2];
+      snapshot_read_due = ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1
+                          && ahb_hwrite === 1'b0 && ahb_haddr[11:2] === STATUS_ADDRESS[11:2];
+      snapshot_read_edge = hclk_edges;
+      snapshot_read_ns = $realtime;
+    end
+  end
+
+  // PHASE OF THE LIVE FLAG
+  // A case can place the next rst_n edge so that the flag's edge comes a
+  // given time before the next hclk edge. Both clocks run free, so the
+  // flag's edge is known from the clk edge that launches rst_n. Times are
+  // counted in steps of 100 fs to keep edges that meet exact.
+  localparam int LEAD_LIMIT = 400;    // clk edges searched for the phase
+
+  logic    lead_due = 1'b0;
+  longint  lead_low = 0;              // 100 fs steps, the lead must exceed it
+  longint  lead_high = 0;             // and not exceed this
+  realtime hclk_rise_ns = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise_ns = $realtime;
+
+  function automatic longint time_steps(input realtime value_ns);
+    return longint'(value_ns * 1.0e4);
+  endfunction
+
+  // Called at a clk edge, it returns at the first clk edge from which rst_n
+  // gives the flag's edge the asked lead.
+  task automatic wait_live_lead(input logic rising);
+    longint flag_steps;
+    longint lead_steps;
+    longint hclk_steps;
+    if (!lead_due)
+      return;
+    lead_due = 1'b0;
+    hclk_steps = time_steps(HCLK_PERIOD_NS);
+    for (int i = 0; i < LEAD_LIMIT; i++) begin
+      flag_steps = time_steps($realtime)
+                   + live_edge_count(rising, test_mode === 1'b1) * time_steps(CLK_PERIOD_NS);
+      lead_steps = hclk_steps - (flag_steps - time_steps(hclk_rise_ns)) % hclk_steps;
+      if (lead_steps > lead_low && lead_steps <= lead_high)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("no clk edge within %0d gives the live flag a lead of %0.4f to %0.4f ns",
+                   LEAD_LIMIT, lead_low / 1.0e4, lead_high / 1.0e4));
   endtask
 
   // WAITS
@@ -505,6 +868,40 @@ module rpe_tb;
       fail("traffic inside the idle window");
   endtask
 
+  // CASE FILES
+  task automatic load_case();
+    operations[0] = '1;
+    $readmemh({case_dir, "/", test_name, ".src.hex"}, source_words);
+    $readmemh({case_dir, "/", test_name, ".out.hex"}, expected_beats);
+    $readmemh({case_dir, "/", test_name, ".ops.hex"}, operations);
+    if (operations[0][63:56] !== OP_SEGMENT) begin
+      fail($sformatf("no case data for run %s", test_name));
+      finish_run();
+    end
+    $display("run %s, seed %0d", test_name, seed);
+  endtask
+
+  // The next case starts from the bench's defaults with the design as the
+  // first case left it.
+  task automatic next_case();
+    test_name = next_name;
+    next_name = "";
+    source_limit = 0;
+    source_taken = 0;
+    source_percent = 100;
+    repeat_source_length = 0;
+    repeat_beat_length = 0;
+    out_percent = 100;
+    stall_cycles = 0;
+    beats_taken = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    source_waits = 0;
+    out_waits = 0;
+    ahb_aligned = 1'b0;
+    load_case();
+  endtask
+
   // CONTROL
   initial begin : control
     logic [63:0] operation;
@@ -522,6 +919,7 @@ module rpe_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("next=%s", next_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period_ns)
         && (period_ns < 0.99 * CLK_PERIOD_NS || period_ns > 1.01 * CLK_PERIOD_NS))
@@ -529,15 +927,7 @@ module rpe_tb;
     source_random ^= seed * 32'h0101_0101;
     out_random ^= seed * 32'h1010_1010;
 
-    operations[0] = '1;
-    $readmemh({case_dir, "/", test_name, ".src.hex"}, source_words);
-    $readmemh({case_dir, "/", test_name, ".out.hex"}, expected_beats);
-    $readmemh({case_dir, "/", test_name, ".ops.hex"}, operations);
-    if (operations[0][63:56] !== OP_SEGMENT) begin
-      fail($sformatf("no case data for run %s", test_name));
-      finish_run();
-    end
-    $display("run %s, seed %0d", test_name, seed);
+    load_case();
 
     // power-up reset, fabric released on an edge and core at an odd time
     repeat (8) @(posedge hclk);
@@ -586,8 +976,14 @@ module rpe_tb;
         end
 
         OP_WRITE_READ: begin
-          ahb_write_read(argument[11:0], value, data);
+          ahb_write_read(argument[11:0], value, argument[11:0], data);
           check_read(argument[11:0], data, operations[index++][31:0], '1);
+        end
+
+        OP_WRITE_STATUS: begin
+          ahb_write_read(argument[11:0], value, STATUS_ADDRESS, data);
+          check_read(STATUS_ADDRESS, data, operations[index][31:0], operations[index + 1][31:0]);
+          index += 2;
         end
 
         OP_SNAPSHOT: begin
@@ -612,6 +1008,7 @@ module rpe_tb;
         OP_CORE_RESET_ASSERT: begin
           ahb_aligned = 1'b0;
           @(posedge clk);
+          wait_live_lead(1'b0);
           #0.29;
           rst_n = 1'b0;
           wait_cycles(3);
@@ -622,6 +1019,7 @@ module rpe_tb;
           $display("core reset: %0d of %0d beats out before it", beat_index - segment_start,
                    segment_end - segment_start);
           @(posedge clk);
+          wait_live_lead(1'b1);
           #0.37;
           rst_n = 1'b1;
           segment_start = value;
@@ -629,8 +1027,10 @@ module rpe_tb;
           beat_index = value;
         end
 
-        OP_FABRIC_RESET:
+        OP_FABRIC_RESET: begin
+          snapshot_after_fabric = argument[0];
           fabric_reset(value);
+        end
 
         OP_OUT_READY:
           out_percent = int'(argument);
@@ -678,14 +1078,71 @@ module rpe_tb;
           scan_en   <= #HOLD_NS value[1];
         end
 
+        OP_LIVE_CHECK:
+          live_checking = value[0];
+
+        OP_STATUS_STREAM: begin
+          if (value[0]) begin
+            status_streaming = 1'b1;
+            stream_running = 1'b1;
+            fork
+              status_stream();
+            join_none
+          end else begin
+            status_streaming = 1'b0;
+            wait (!stream_running);
+            ahb_aligned = 1'b0;
+          end
+        end
+
+        OP_LIVE_WINDOW:
+          live_window(value[0]);
+
+        OP_POLL_LIVE:
+          ahb_poll(3, "core live flag", 1'b1);
+
+        OP_SNAPSHOT_CHECK:
+          snapshot_checking = value[0];
+
+        OP_STREAM_ACTION: begin
+          if (!status_streaming) begin
+            fail($sformatf("stream action %h without a STATUS stream", argument));
+            finish_run();
+          end
+          stream_argument = argument;
+          stream_data = value;
+          snapshot_after_fabric = argument[ACTION_PENDING];
+          stream_action_due = 1'b1;
+          wait (!stream_action_due);
+        end
+
+        OP_SNAPSHOT_LABEL:
+          $display("snapshot case %0d at %0.3f ns, parity %0s, error clear %0d", value[7:0], $realtime,
+                   value[10] ? "open" : value[8] ? "odd" : "even", value[9]);
+
+        // lead of the flag's edge on the next hclk edge, in ps
+        OP_LIVE_LEAD: begin
+          lead_due = 1'b1;
+          lead_low = 10 * longint'(argument);
+          lead_high = 10 * longint'(value);
+        end
+
         OP_END: begin
           wait_source(source_limit);
           wait_output(segment_end);
           wait_cycles(QUIET_CYCLES);
           $display("%0d source words, %0d beats checked, %0d errors", source_taken, beats_taken, errors);
           $display("source held %0d cycles, output held %0d cycles", source_waits, out_waits);
-          $display("FIGURE cycles %0d", cycle);
-          finish_run();
+          if (snapshot_checking)
+            $display("snapshot checks: %0d STATUS reads, %0d snapshots done, %0d of them within the bound",
+                     snapshot_reads, snapshot_falls, snapshot_bounded);
+          if (next_name != "") begin
+            next_case();
+            index = 0;
+          end else begin
+            $display("FIGURE cycles %0d", cycle);
+            finish_run();
+          end
         end
 
         default: begin
