@@ -8,9 +8,34 @@ from V4 up are unchanged. These notes describe the change, how it was
 made, and what the next ECO needs.
 
 Release 1.2 made the first ECO of the project in the same way, on release
-1.1's routed top (commit a484d6d). Release 1.3 laid the top out anew from
-release 1.2's patched sources, because its crosstalk fixes needed cells,
-and release 1.4 restores release 1.2's ECO stage on top of it.
+1.1's routed top. Release 1.3 laid the top out anew from release 1.2's
+patched sources, because its crosstalk fixes needed cells, and release 1.4
+restored release 1.2's ECO stage on top of it.
+
+Release 2.0 lays both levels out anew, so both changes are now part of the
+sources of record (``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``, run
+record r23), and the ECO stage, its patches in ``eco/``, the copies of the
+sources and the ``[frozen]`` table have left the build. Each ECO is rebuilt
+from its own commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+     - run records
+   * - 1.2, ``STATUS`` bit 3 on release 1.1's routed top
+     - a484d6d
+     - ``make eco-final``
+     - r14, r15
+   * - 1.4, the snapshot handshake on release 1.3's routed top
+     - 343e5ef
+     - ``make all top-all eco-final``
+     - r20 to r22
+
+The rest of these notes describe release 1.4's ECO as it was built at
+commit 343e5ef.
 
 Change request
 --------------
@@ -29,17 +54,17 @@ resets high the handshake behaves as in release 1.3.
 Sources
 -------
 
-The RTL, flow scripts and database of release 1.3 stay as they are, so
-``make`` still builds release 1.3's routed top, which is the ECO's base. The
-change stands in ``eco/`` as patches to the model, the RTL and the bench,
-which ``make fix-sources`` applies after release 1.2's patches to a copy
-under ``build/fix``. The top's layout is still built from release 1.2's
+The RTL, flow scripts and database of release 1.3 stayed as they were, so
+``make`` still built release 1.3's routed top, which was the ECO's base. The
+change stood in ``eco/`` as patches to the model, the RTL and the bench,
+which ``make fix-sources`` applied after release 1.2's patches to a copy
+under ``build/fix``. The top's layout was still built from release 1.2's
 copy under ``build/eco``.
 
-``eco/base.sha256`` holds the checksums of release 1.3's routed DEF and GDS
+``eco/base.sha256`` held the checksums of release 1.3's routed DEF and GDS
 of the top, the partition's GDS, DEF and LEF, from the release manifest,
-and the partition's three timing views. The patch stage stops unless the
-base matches them, and unless the routed database that it reads writes
+and the partition's three timing views. The patch stage stopped unless the
+base matched them, and unless the routed database that it read wrote
 that DEF again, line for line. Note that run record r18 quotes two
 checksums (top DEF ``9dbb199a...``, partition GDS ``abe6e62c...``) that
 match no file of that build. The manifest's are the right ones.
