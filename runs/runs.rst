@@ -483,3 +483,14 @@ folder under the run's name.
      - 0
      - 17,047
      - 190.51 x 414.72 die
+   * - r23_release_2_0_fold
+     - c44e93b
+     - rpe_top
+     - final, laid out from the folded sources (flow's report); faults 13 of 13
+     - +22.9
+     - 0
+     - +9.5
+     - 13
+     - 0
+     - 17,139
+     - 190.51 x 414.72 die
