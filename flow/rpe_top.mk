@@ -215,10 +215,11 @@ top_eco = $(call top_flow,run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NA
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash | $(TOP_BUILD)/route.odb
 	$(call stage_start,$(TOP_BUILD)/eco)
-	rm -f $@.new $(TOP_BUILD)/eco_hold.odb
+	rm -f $@.new $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/eco_slow_hold.odb
 	$(call top_eco,hold,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/eco_hold.odb)
-	$(call top_eco,setup,$(TOP_BUILD)/eco_hold.odb,$@.new)
-	cat $(addprefix $(TOP_REPORTS)/eco_,hold_report.txt setup_report.txt) > $(TOP_BUILD)/eco_report.txt
+	$(call top_eco,slow_hold,$(TOP_BUILD)/eco_hold.odb,$(TOP_BUILD)/eco_slow_hold.odb)
+	$(call top_eco,setup,$(TOP_BUILD)/eco_slow_hold.odb,$@.new)
+	cat $(addprefix $(TOP_REPORTS)/eco_,hold_report.txt slow_hold_report.txt setup_report.txt) > $(TOP_BUILD)/eco_report.txt
 	mv $@.new $@
 	$(call stage_end,$(TOP_BUILD)/eco)
 	cat $(TOP_BUILD)/eco_report.txt

@@ -148,6 +148,8 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_report.tcl
 # the check must give 25 ps, so the setup pass, which only sizes cells, keeps 45 ps.
 export ECO_SETUP_MARGIN = 45
 export ECO_HOLD_MARGIN = 5
+# The trees whose drivers the setup pass strengthens against coupled noise.
+export NOISE_TREE_PORTS = scan_en test_mode hresetn
 
 # FINAL
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

@@ -1,8 +1,10 @@
 # LIBRARIES
-# The stage runs twice, each pass with one corner loaded, as the crosstalk check times
-# the design: with both corners in one session, slack with crosstalk read up to 10 ps
-# better at SS and 4 ps better at FF. The hold pass loads the fast corner, and the setup
-# pass that follows loads the slow corner and mends what the hold buffers cost.
+# The stage runs in passes of one corner each, as the crosstalk check times the design:
+# with both corners in one session, slack with crosstalk read up to 10 ps better at SS and
+# 4 ps better at FF. The hold pass loads the fast corner. The slow hold pass follows,
+# because hold with crosstalk on the output stage's paths from out_ready is lowest at SS,
+# where the early edges are hastened most. The setup pass comes last and mends what the
+# hold buffers cost.
 set pass $::env(ECO_PASS)
 set libraries [expr {$pass eq "hold" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
 foreach library $libraries {
@@ -54,29 +56,82 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set block [ord::get_db_block]
 set setup_due [expr {$pass eq "setup" && $setup < $setup_margin}]
-set hold_due [expr {$pass eq "hold" && $hold < $hold_margin}]
+set hold_due [expr {$pass in {hold slow_hold} && $hold < $hold_margin}]
 
-# TRUNK DRIVERS
-# A driver of drive one holds a short trunk net at its rail through about 9 kOhm, and one
-# of drive two through 4.6 kOhm, which left the summed coupled noise of 100 to 150
-# neighbours on the nets beside the stations at the SLVT inverter's margin. In the setup
-# pass, which then mends what it costs, every inverter and every buffer that drives a
-# spine trunk net gets drive four at least.
+# NOISE DRIVERS
+# A listed net is held at its rail by its driver while its neighbours switch, so its
+# glitch grows with the driver's resistance. Drive four (2.4 kOhm) still left trunk nets
+# beside the stations with two thirds of their load coupled to 180 neighbours at 41% of
+# the supply, and test nets behind drive-one inverters at 35%. In the setup pass, which
+# then mends what it costs, every inverter and buffer that drives a spine trunk gets
+# drive eight at least, and every one in the test and reset trees drive four.
 source $::env(TOP_FLOW)/spine_nets.tcl
-set weak {}
-if {$pass eq "setup"} {
-    foreach net [spine_trunks] {
-        foreach term [$net getITerms] {
-            if {![$term isOutputSignal] || [[$term getInst] isDoNotTouch]} continue
-            set master [[$term getInst] getMaster]
-            if {[regexp {^INV(x1|x2|x3|xp33|xp67)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
-                lappend weak [$term getInst] INVx4_$flavour
-            } elseif {[regexp {^BUFx(2|3)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
-                lappend weak [$term getInst] BUFx4_$flavour
+
+proc repeater_nets {ports patterns} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port $ports {
+        set term [$block findBTerm $port]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            lappend pending [$term getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {![string match $pattern [$inst getName]]} continue
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lappend pending [$term getNet]
+                }
             }
         }
     }
-    puts $report [format "%-6s trunk  %d weak drivers on spine trunks" $pass [expr {[llength $weak] / 2}]]
+    set nets [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc weak_drivers {nets least} {
+    set weak [dict create]
+    foreach net $nets {
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isOutputSignal] || [$inst isDoNotTouch]} continue
+            if {![regexp {^(INV|BUF)x(\d+|p33|p67)(f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] \
+                    -> kind drive fast flavour]} continue
+            if {[string is integer $drive] && $drive >= $least} continue
+            dict set weak [$inst getName] [list $inst ${kind}x${least}_$flavour]
+        }
+    }
+    return $weak
+}
+
+set weak {}
+if {$pass eq "setup"} {
+    set trunk_weak [weak_drivers [spine_trunks] 8]
+    set tree_weak [weak_drivers [repeater_nets $::env(NOISE_TREE_PORTS) $::env(RULE_RESET_CELLS)] 4]
+    foreach name [dict keys $trunk_weak] {
+        dict unset tree_weak $name
+    }
+    foreach entry [concat [dict values $trunk_weak] [dict values $tree_weak]] {
+        lappend weak {*}$entry
+    }
+    puts $report [format "%-6s noise  %d weak drivers on spine trunks, %d in the test and reset trees" \
+        $pass [dict size $trunk_weak] [dict size $tree_weak]]
 }
 
 if {$setup_due || $hold_due || [llength $weak]} {
