@@ -667,7 +667,9 @@ def main():
         # Names against the synthesized netlist
         if previous is synth:
             missing = sorted(synth_cells - cells)
-            if len(missing) > len(synth_cells) // 100:
+            # Repair rebuilds up to about 2% of the synthesized cells; more than 4% means
+            # that the netlist is not the layout's.
+            if len(missing) > len(synth_cells) // 25:
                 fail(f"{len(missing)} of {len(synth_cells)} synthesized cells are not in {path}; "
                      f"names do not match (first {missing[:3]})")
             swapped = [name for name in synth_cells & cells
