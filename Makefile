@@ -235,6 +235,7 @@ include flow/sources.mk
 include flow/rpe_top_eco.mk
 include flow/analyses.mk
 include flow/handoff.mk
+include flow/flat.mk
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants at both levels, the root gate checker on the top's bench,
