@@ -364,8 +364,9 @@ signoff-part: all
 signoff-top: top-all eco-final signoff-part fix-sources
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
-# Flat timing reads the parasitics that sign-off extracted at each level.
-signoff-checks: signoff-top
+# Flat timing reads the parasitics that sign-off extracted at each level, and those of the
+# engine extracted whole.
+signoff-checks: signoff-top flat-extract
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
 	python3 checks/floorplan_check.py top $(ECO_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
 	python3 checks/spine_latency.py --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
@@ -374,7 +375,7 @@ signoff-checks: signoff-top
 	checks/reset_xsim
 	checks/flat_timing --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
-		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
+		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' --flat-spef '$(FLAT_SPEF)'
 	checks/idle_power --top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	$(MAKE) --no-print-directory crosstalk
 	$(MAKE) --no-print-directory rule-spacing
@@ -382,17 +383,17 @@ signoff-checks: signoff-top
 	$(MAKE) --no-print-directory cdc-order
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
-# level and flat.
+# level and stitched, and those of the engine extracted whole at the flat level.
 # Flat, it reads the top's hand-off constraints, whose port delays name the reference
 # registers of sign-off's top.
 .PHONY: crosstalk
-crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc
+crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc flat-extract
 	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
 		--plain tools/crosstalk_plain.tcl --couplings tools/crosstalk_couplings.tcl \
 		--flat-sdc '$(TOP_HANDOFF)/rpe_top.{mode}.sdc' \
 		--top $(ECO_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
-		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
+		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' --flat-spef '$(FLAT_SPEF)' \
 		--part-lib '$(PART_BUILD)/views/rpe_part_{corner}.lib' \
 		--top-def $(ECO_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
 

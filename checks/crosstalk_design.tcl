@@ -13,7 +13,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 # The SRAM view is typical only. It is read at every corner and derated by the
-# constraints (partition) or below (flat).
+# constraints (partition) or below (flat and stitched).
 read_liberty $nldm/fakeram_256x64.lib
 if {$level eq "top"} {
   read_liberty $::env(XT_PART_LIB)
@@ -34,7 +34,8 @@ switch $level {
       error "the partitions are not linked as timing views"
     }
   }
-  flat {
+  flat -
+  stitched {
     read_verilog $::env(XT_PART_NETLIST)
     read_verilog $::env(XT_TOP_NETLIST)
     link_design rpe_top
@@ -49,13 +50,15 @@ switch $level {
 }
 
 # PARASITICS
+# Flat, the first file is the engine's own extraction, read whole. Stitched, it is the
+# top's, and the partition's is read at each instance.
 proc read_parasitics {top part args} {
   if {$::level eq "part"} {
     read_spef {*}$args $part
   } else {
     read_spef {*}$args $top
   }
-  if {$::level eq "flat"} {
+  if {$::level eq "stitched"} {
     foreach partition $::partition_names {
       read_spef {*}$args -path $partition $part
     }
@@ -99,7 +102,7 @@ if {$mode eq "shift"} {
 set_propagated_clock [all_clocks]
 # The top's constraints leave the SRAM margin to the partition views. Flat, the SRAMs
 # are timed as cells and get the partition's own 10% here.
-if {$level eq "flat"} {
+if {$level in {flat stitched}} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 }

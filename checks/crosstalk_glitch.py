@@ -631,7 +631,7 @@ def victims_of(view, design, level):
 def listed_victims(view):
     """Net to (class, all classes), the first class in CLASSES order winning."""
     found = []
-    if view.level in ("part", "flat"):
+    if view.level in ("part", "flat", "stitched"):
         part_classes = victims_of(view, view.part, "part")
         if view.level == "part":
             found.append(part_classes)
@@ -639,7 +639,7 @@ def listed_victims(view):
             for partition in PARTITIONS:
                 found.append({name: {view.alias.get(partition + "/" + net, partition + "/" + net) for net in nets}
                               for name, nets in part_classes.items()})
-    if view.level in ("top", "flat"):
+    if view.level in ("top", "flat", "stitched"):
         found.append(victims_of(view, view.top, "top"))
     # A net that nothing receives (test_mode inside the partition, an unused rt_data bit at
     # the top) has nothing to upset, so it is left out.
@@ -803,7 +803,7 @@ def threshold_of(corner):
 
 
 def run(level, corner, paths, work):
-    if level not in ("part", "top", "flat"):
+    if level not in ("part", "top", "flat", "stitched"):
         raise GlitchError("unknown level " + level)
     os.makedirs(work, exist_ok=True)
     began = time.time()
@@ -811,10 +811,12 @@ def run(level, corner, paths, work):
     need_file(paths.get("part"), "partition netlist")
     if level != "part":
         need_file(paths.get("top"), "top netlist")
-    if level != "top":
+    if level in ("part", "stitched"):
         need_file(paths.get("part_spef"), "partition SPEF")
-    if level != "part":
+    if level in ("top", "stitched"):
         need_file(paths.get("top_spef"), "top SPEF")
+    if level == "flat":
+        need_file(paths.get("flat_spef"), "flat SPEF")
     modules = {"part": read_netlist(paths["part"]), "top": read_netlist(paths["top"]) if level != "part" else {}}
     drive = drive_cells(paths)
     wanted = {instance["cell"] for module in list(modules["part"].values()) + list(modules["top"].values())
@@ -834,6 +836,10 @@ def run(level, corner, paths, work):
         parasitics = read_spef(paths["part_spef"])
     elif level == "top":
         parasitics = read_spef(paths["top_spef"])
+    elif level == "flat":
+        # The engine's own extraction names a joined boundary net by its top net, as the
+        # flattened netlist does.
+        parasitics = read_spef(paths["flat_spef"])
     else:
         part = [read_spef(paths["part_spef"], partition + "/", view.alias) for partition in PARTITIONS]
         parasitics = merge_parasitics([read_spef(paths["top_spef"])] + part)
@@ -983,19 +989,21 @@ def print_report(report, limit):
 
 def main():
     parser = argparse.ArgumentParser(description="Peak crosstalk noise on the listed victim nets.")
-    parser.add_argument("--level", choices=("part", "top", "flat"))
+    parser.add_argument("--level", choices=("part", "top", "flat", "stitched"))
     parser.add_argument("--corner", choices=("SS", "TT", "FF"), default="SS")
     parser.add_argument("--top", default=os.path.join(ROOT, "build/rpe_top/final/rpe_top.v"))
     parser.add_argument("--part", default=os.path.join(ROOT, "build/rpe_part/final/rpe_part.v"))
     parser.add_argument("--top-spef", help="top parasitics; {corner} stands for SS, TT or FF")
     parser.add_argument("--part-spef", help="partition parasitics; {corner} as above")
+    parser.add_argument("--flat-spef", help="parasitics of the whole engine; {corner} as above")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/crosstalk"))
     parser.add_argument("--rows", type=int, default=0, help="print only the noisiest rows")
     parser.add_argument("--self-test", action="store_true")
     options = parser.parse_args()
     paths = {"top": options.top, "part": options.part,
              "top_spef": (options.top_spef or "").replace("{corner}", options.corner),
-             "part_spef": (options.part_spef or "").replace("{corner}", options.corner)}
+             "part_spef": (options.part_spef or "").replace("{corner}", options.corner),
+             "flat_spef": (options.flat_spef or "").replace("{corner}", options.corner)}
     if options.self_test:
         return self_test(paths, os.path.join(os.path.abspath(options.work), "self_test"))
     if not options.level:

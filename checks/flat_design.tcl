@@ -23,15 +23,47 @@ if {[llength $partitions] != 4 || [get_property [lindex $partitions 0] is_hierar
 }
 
 # PARASITICS
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
-}
-if {$::env(FLAT_PART_SPEF) ne ""} {
-  foreach partition {u_part0 u_part1 u_part2 u_part3} {
-    read_spef -path $partition $::env(FLAT_PART_SPEF)
+# The engine's own extraction names every net by its path in these netlists, the joined
+# boundary nets by their top net, so it is read whole. Otherwise each level's extraction is
+# read, the partition's at each instance.
+if {$::env(FLAT_ENGINE_SPEF) ne ""} {
+  read_spef $::env(FLAT_ENGINE_SPEF)
+} else {
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+  }
+  if {$::env(FLAT_PART_SPEF) ne ""} {
+    foreach partition {u_part0 u_part1 u_part2 u_part3} {
+      read_spef -path $partition $::env(FLAT_PART_SPEF)
+    }
   }
 }
-report_parasitic_annotation
+
+# A driver with loads but without parasitics means a SPEF whose names missed this netlist.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+puts $text
+set loaded 0
+set section ""
+foreach line [split $text "\n"] {
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    puts "FLAT annotation partial $count"
+    set section partial
+  } elseif {[regexp {^Found (\d+) unannotated drivers} $line]} {
+    set section none
+  } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
+    if {[llength [get_ports -quiet $name]]} {
+      set nets [get_nets -quiet $name]
+    } else {
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    }
+    foreach net $nets {
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr loaded
+      }
+    }
+  }
+}
+puts "FLAT annotation loaded $loaded"
 
 # CONSTRAINTS
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
