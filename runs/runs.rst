@@ -483,3 +483,14 @@ folder under the run's name.
      - 0
      - 17,047
      - 190.51 x 414.72 die
+   * - r24_release_2_0_flat_extraction
+     - 4b921f6
+     - engine flat, release 1.4's layouts
+     - flat extraction, flat timing and crosstalk on it, FLAT_TIMING PASS and CROSSTALK PASS
+     - +75.3 (flat timing, flat SPEF)
+     - 0
+     - +7.9
+     -
+     -
+     - 252,772 components
+     - 190.51 x 414.72 die
