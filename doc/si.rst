@@ -19,13 +19,16 @@ resistances, and keeps every coupling of 0.1 fF or more between its two nets
 as a ``*CAP`` entry that names both. The partition's file of release 1.3
 holds 492,188 such entries and the top's 597,546 (run record r18). The
 three corner files are the same bytes, because the platform's rules hold one
-RC model. Flat, the partition's file is read at each of ``u_part0`` to
-``u_part3``.
+RC model. The stitched level reads the partition's file at each of
+``u_part0`` to ``u_part3``.
 
 The two extractions are made apart, so the coupling between a top wire over a
 partition and the partition's own wires is in neither file. The partition
 routes on M1 to M5 and the top uses M6 and M7 over it, with the partition's
-M5 supply straps under them.
+M5 supply straps under them. From release 2.0 the engine is also extracted as
+one layout, and the flat level reads that file (*Flat extraction* below). In
+the tables of releases 1.2 and 1.3 below, the flat level is the stitched
+reading.
 
 Delay
 -----
@@ -670,11 +673,158 @@ measured itself.
 Both pictures come from ``flow/scripts/spine_picture.py`` on the routed top,
 through ``make top-final``.
 
+Flat extraction
+---------------
+
+``make flat-extract`` assembles one DEF of the engine from the routed top and
+the partition's routed DEF (``flow/scripts/flat_engine.py``). Each partition's
+cells, wiring, blockages and supply wiring are moved by its instance's place
+and orientation, and its names take the instance path, as in
+``u_part1/_00001_``. Each port net joins the top net on the instance's pin
+under the top net's name, and the port's own shapes stay in the joined net as
+wiring. A via that an orientation does not map onto itself would get a
+mirrored copy, but every via of both levels is symmetric. The DEF is
+extracted as sign-off extracts each level (``flow/scripts/flat_extract.tcl``),
+and the same script gives sign-off's SPEF of each level alone byte for byte,
+the date line aside.
+
+The names of the flat SPEF are those of the hierarchical netlists that flat
+timing and the crosstalk check already link, since a joined boundary net is
+the top net of the netlists and every other net keeps its instance path. Both
+checks therefore time the same netlists and constraints on either file, and
+a difference between the readings is a difference of parasitics alone. The
+flat timing stops when a driver with loads finds no parasitics in the file.
+
+The stage checks its result before and after the extraction:
+
+* the cell count is the top's less the four instances plus four times the
+  partition's (252,772 for release 1.4);
+* every net has exactly the leaf pins that the hierarchical netlists give it,
+  so no net is split or merged;
+* the top's wire reaches each partition pin on its layer, no top shape inside
+  a partition touches a partition shape of another net, and every supply
+  strap of a partition takes a via of its own supply from the top;
+* every routed net of the DEF is in the SPEF with all its pins, joined by its
+  resistors.
+
+Its self-test turns ``u_part1`` the wrong way and cuts one port from its
+net, and both must fail. On release 1.4 the assembly took 24 s, the extraction
+39 s on one thread, and the whole stage with its checks and self-test 2
+minutes (run record r24).
+
+What the flat extraction adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the flat extraction of release 1.4 with the stitched one in run
+record r24 (``make level-coupling``, ``flow/analyses/level_coupling.py``).
+The coupling across the levels is small:
+
+.. list-table:: Couplings between a top net and a net inside a partition, release 1.4 (r24)
+   :header-rows: 1
+
+   * - class
+     - threshold
+     - pairs
+     - total (fF)
+     - largest (fF)
+   * - top M7 over partition M4
+     - 0.1 fF (sign-off's)
+     - 3
+     - 0.31
+     - 0.10, ``net3352`` over ``u_part3/_08069_``
+   * - top M6 over partition M3
+     - 0.005 fF
+     - 239
+     - 6.24
+     - 0.34, ``ahb_hwdata[4]`` over ``u_part0/net1370``
+   * - top M6 over partition M5
+     - 0.005 fF
+     - 122
+     - 4.80
+     - 0.51, ``ahb_hwdata[2]`` over ``u_part0/clknet_leaf_3_clk``
+   * - top M7 over partition M4
+     - 0.005 fF
+     - 14
+     - 1.97
+     - 0.46, ``net3352`` over ``u_part3/_08145_``
+   * - no wires within 300 nm
+     - 0.005 fF
+     - 53
+     - 1.39
+     - 0.22, ``ahb_hwdata[4]`` and ``u_part0/_13476_``
+
+A top wire crosses each partition wire over a few tens of nanometres, so
+nearly every such coupling stays under the 0.1 fF threshold, and the
+extraction grounds it on both nets. The class is the layer pair where the two
+nets' shapes overlap most in plan, or run side by side within 300 nm on one
+layer. The couplings of the 294 boundary nets to their own partition's nets
+change by -0.72 fF in all against the stitched files, at most 0.26 fF for one
+pair.
+
+What the top adds shows as ground capacitance:
+
+* The 91 top nets over a partition gain 85.8 fF, most of all the AHB-Lite
+  write data on M6 over ``u_part0`` (``ahb_hwdata[2]`` +2.60 fF of 10.88 fF,
+  ``ahb_hwdata[11]`` +2.44 fF) and ``net3352`` over ``u_part3`` (+2.40 fF).
+* The partitions' nets gain 33 to 60 fF a partition from the top, against
+  22,435 fF each, and their clock trees 5 to 7 fF of 573 fF.
+
+A larger change in the partitions comes from the extractor, not from the
+top. Extracted alone at their places, ``u_part1`` (FN) and ``u_part3`` (S)
+read 438 and 434 fF more than the partition's own file (2%, and 4% on the
+clock trees), and the same partition moved by 18 nm in x reads 273 fF more.
+The extraction is neither mirror nor shift invariant, by up to 3% of the
+partition's capacitance. The stitched reading carries the same error, taken
+at the partition's own origin for all four instances. We do not correct for
+it.
+
+.. list-table:: Flat against stitched, release 1.4 (r24, ps or mV)
+   :header-rows: 1
+
+   * - figure
+     - stitched
+     - flat
+   * - flat timing, func setup at SS
+     - +80.8
+     - +75.3
+   * - flat timing, hold at FF, both modes
+     - +7.8
+     - +7.9
+   * - flat timing, shift setup at SS
+     - +277.7
+     - +277.7
+   * - crosstalk terms, func setup at SS
+     - +27.1
+     - +26.2
+   * - crosstalk terms, hold at FF, func and shift
+     - +6.8, +6.3
+     - +6.8, +6.3
+   * - worst glitch, ``_09982_`` at SS
+     - 232.50
+     - 232.49
+
+* The worst setup path of flat timing, from ``out_ready`` to
+  ``u_output.out_data[44]``, keeps its data delays. Its input delay counts
+  from the mean clock arrival over every register of the engine, which the
+  partitions' heavier clock trees move 5.5 ps later. The crosstalk check
+  reads the hand-off constraints, whose reference registers are fixed, and
+  its plain setup does not move (+81.6 ps in both).
+* The worst hold path, into ``u_part1/u_color.sram_addr[22]``, moves by
+  0.1 ps.
+* The largest glitch rises are on return trunks that join a partition's
+  ``rt_data`` pin (``_06276_`` +3.94 mV, ``_06206_`` +3.14 mV at SS). The
+  largest falls are on ``hclk`` and ``hresetn``, which cross ``u_part0`` and
+  gained ground capacitance there (-23.8 and -12.0 mV). No listed net comes over the threshold, and the worst stays at
+  the SLVT margin, as in release 1.4.
+
 Not covered
 -----------
 
-* The coupling between the top's wires over a partition and the partition's
-  own wires, since the two levels are extracted apart.
+* The extraction's dependence on a partition's place and orientation (above),
+  up to 3% of a partition's capacitance, in both the flat and the stitched
+  readings.
+* Couplings under 0.1 fF, which sign-off's extraction grounds, among them
+  nearly all of those between the top's wires and the partitions' wires.
 * Crosstalk on the clock tree itself, which the terms carry to the launching
   register's output arc instead, without common-path credit.
 * Timing windows in the glitch bound, and the receiver's filtering of short
@@ -691,8 +841,9 @@ For integration
   and leave the partition's internal paths room for the clock path that it
   adds. Release 1.3's partition keeps at least 70 ps of setup
   with crosstalk in, alone.
-* Nothing may route over a partition below M6, and top wires over it are
-  unextracted against its M5 straps and wires.
+* Nothing may route over a partition below M6. Top wires over it are
+  extracted against its wires only in the flat extraction (``make
+  flat-extract``), so a level that places the partition must extract flat.
 * The spine trunks keep twice the least spacing on M5 to M7, and the clock
   and ``test_mode`` nets of 20 um or more twice the least spacing on every
   layer. A change of the spine's routing must keep those rules, and the
