@@ -481,7 +481,7 @@ def read_nets(design, section, special):
     return nets
 
 
-def read_pins(design, placement_of=None):
+def read_pins(design):
     """Pins by name: net, direction, use and their shapes in the design's coordinates."""
     pins = {}
     for record in design["sections"].get("PINS", []):
