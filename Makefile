@@ -233,6 +233,7 @@ $(PART_VIEWS)/rpe_part.lef: $(PART_VIEWS)/rpe_part_TT.lib
 -include flow/rpe_top.mk
 include flow/analyses.mk
 include flow/handoff.mk
+include flow/flat.mk
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants at both levels, the root gate checker on the top's bench,
@@ -355,8 +356,9 @@ signoff-part: all
 signoff-top: top-all signoff-part
 	signoff run signoff/rpe_top.toml -j $(SIGNOFF_THREADS)
 
-# Flat timing reads the parasitics that sign-off extracted at each level.
-signoff-checks: signoff-top
+# Flat timing reads the parasitics that sign-off extracted at each level, and those of the
+# engine extracted whole.
+signoff-checks: signoff-top flat-extract
 	python3 checks/floorplan_check.py part $(PART_BUILD)/final/rpe_part.def
 	python3 checks/floorplan_check.py top $(TOP_FINAL)/rpe_top.def --lef $(PART_BUILD)/views/rpe_part.lef
 	python3 checks/spine_latency.py --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
@@ -365,24 +367,24 @@ signoff-checks: signoff-top
 	checks/reset_xsim
 	checks/flat_timing --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
-		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef'
+		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' --flat-spef '$(FLAT_SPEF)'
 	checks/idle_power --top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v
 	$(MAKE) --no-print-directory crosstalk
 	$(MAKE) --no-print-directory rule-spacing
 	$(MAKE) --no-print-directory cdc-order
 
 # Crosstalk reads the parasitics that sign-off extracted, with their couplings, at each
-# level and flat.
+# level and stitched, and those of the engine extracted whole at the flat level.
 # Flat, it reads the top's hand-off constraints, whose port delays name the reference
 # registers of sign-off's top.
 .PHONY: crosstalk
-crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc
+crosstalk: $(TOP_HANDOFF)/rpe_top.func.sdc $(TOP_HANDOFF)/rpe_top.shift.sdc flat-extract
 	checks/crosstalk --layout-tool $(PNR_EXE) --terms tools/crosstalk_terms.tcl \
 		--plain tools/crosstalk_plain.tcl --couplings tools/crosstalk_couplings.tcl \
 		--flat-sdc '$(TOP_HANDOFF)/rpe_top.{mode}.sdc' \
 		--top $(TOP_FINAL)/rpe_top.v --part $(PART_BUILD)/final/rpe_part.v \
 		--top-spef 'build/signoff/rpe_top/parasitics/{corner}.spef' \
-		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' \
+		--part-spef 'build/signoff/rpe_part/parasitics/{corner}.spef' --flat-spef '$(FLAT_SPEF)' \
 		--part-lib '$(PART_BUILD)/views/rpe_part_{corner}.lib' \
 		--top-def $(TOP_FINAL)/rpe_top.def --part-lef $(PART_BUILD)/views/rpe_part.lef --work build/crosstalk
 
