@@ -17,8 +17,10 @@ to 47 are release 1.3's crosstalk analysis and its fixes by class, and rows
 48 to 53 came from a review of release 1.3 (check, glitch model, routing
 rules, flow and documents) before its clean-checkout sign-off. Rows 54
 to 63 are release 1.4's change request, its method, the three findings
-of release 1.3's review that it closes, and what its own work found. The plan
-was changed as the table says.
+of release 1.3's review that it closes, and what its own work found. Rows
+64 to 74 are release 2.0's respin: the folded sources, the flat extraction,
+the margins fixed at their causes and the smaller findings of release 1.4's
+review. The plan was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
 count on its edge, the read-modify-write path at SS or the two cycles of
@@ -685,6 +687,120 @@ fail from the plan's numbers.
        routed nets' violations.
      - ``make rule-spacing`` on the patched top
      - run record r20
+   * - 64
+     - Release 1.4's sources of record were ``rtl/``, ``model/``,
+       ``tb/`` and ``tests/cases/`` plus two sets of patches in ``eco/``,
+       applied to copies at build time.
+     - medium
+     - Both ECOs are folded into the sources. Each folded file equals
+       release 1.4's fixed copy byte for byte but for the bench's default
+       case folder. The copies, the ECO stage, ``[frozen]``, the ECO goals
+       and the base checksums leave the build; ``doc/eco.rst`` keeps both
+       ECOs as history with the commits that rebuild them.
+     - ``diff -r`` against ``make fix-sources`` of commit 9d57a84
+     - run record r23
+   * - 65
+     - The planted faults of CORE_LIVE and of the snapshot fix were
+       patches of patches.
+     - low
+     - All 13 are patches of the folded ``rtl/`` and give release 1.4's
+       faulty RTL exactly; each fails its check as before.
+     - ``faults`` 13 of 13
+     - run records r23, r26, r27
+   * - 66
+     - The snapshot register sat on a spare flop with its scan input tied,
+       outside the scan chains, and the spare clusters were partly used.
+     - medium
+     - With the fold, ``u_cdc.snapshot_sent`` is synthesized and swapped
+       like any register, so the hclk chain holds 333 flops; the chains
+       are balanced as in release 1.1 and the spare clusters are placed
+       anew to release 1.1's plan at both levels.
+     - ``checks/scan_shift`` through every chain
+     - run records r23, r27
+   * - 67
+     - The coupling between the top's wires over a partition and the
+       partition's own wires was in no SPEF, although the specification
+       asks for flat timing with extracted parasitics across both levels.
+     - high
+     - ``flow/scripts/flat_engine.py`` assembles the engine as one layout
+       from the routed top and the four placed partitions, with a
+       self-test that turns a partition the wrong way and leaves a
+       boundary net unjoined, and sign-off's extractor extracts it
+       (``make flat-extract``). Flat timing and the crosstalk check read
+       that SPEF beside the stitched one.
+     - ``make flat-extract``, ``checks/flat_timing``, ``checks/crosstalk``
+     - run records r24, r26, r27
+   * - 68
+     - The flat extraction showed the extractor giving one partition up
+       to 3% more or less capacitance with its place and orientation.
+     - medium
+     - Not corrected, since the extractor is sign-off's. Listed in
+       ``tb/pending`` (``extraction_place``) and in *Gouda-RPE signal
+       integrity*, section *Not covered*.
+     - a partition extracted alone at four places
+     - run record r24
+   * - 69
+     - The worst spine trunk read 232.4999 mV against the SLVT margin of
+       232.5 mV, and an SRAM's ``ce_in`` net 34.9% of the supply.
+     - high
+     - Fixed at the driver by class: spine trunk drivers at drive eight,
+       drivers in the test and reset trees and on the SRAMs' control pins
+       at drive four, reset trees of 20 um and more at twice the spacing.
+       Every listed net now stays under 90% of the margin at each level
+       and on the flat extraction.
+     - ``checks/crosstalk`` glitch bound at SS, TT and FF
+     - run records r25, r27
+   * - 70
+     - Setup with crosstalk at the top was +9.3 ps, set by the gather's read
+       multiplexers, which ran from FIFO entries north of the middle channel
+       to output registers 180 um south on drive-two wires.
+     - high
+     - The output stage's registers are placed across the spine at the
+       middle of the FIFO's half before global placement, and the routed
+       setup repair keeps 45 ps by its own reading, which is 14 to 17 ps
+       above the check's. No RTL, gather structure or spine latency
+       changed, so the plan needed no review.
+     - ``checks/crosstalk`` at the top and flat
+     - run records r25, r27
+   * - 71
+     - Placement regions for the gather and the output stage were tried
+       first.
+     - low
+     - The placer placed each region apart, HPWL rose 4.5 times and global
+       routing failed. Discarded.
+     - global route of the top
+     - run record r25
+   * - 72
+     - Hold with crosstalk at SS missed by 2.8 ps on the output stage's
+       paths from ``out_ready``, which the fast-corner hold pass does not
+       see.
+     - medium
+     - A hold pass at SS follows the one at FF in the routed repair. A
+       larger margin at FF instead doubled the hold buffers and was
+       discarded.
+     - ``checks/crosstalk`` hold at SS, TT and FF in both modes
+     - run record r25
+   * - 73
+     - The top's hold buffers (874) and the gather's repair cells were not
+       explained by class.
+     - low
+     - ``flow/scripts/added_by_class.py`` now counts hold buffers by class.
+       Release 2.0 places 845 hold buffers (scan 392, ports 218, return
+       lanes 146) and keeps 871 gather repair cells, which stay in
+       ``tb/pending``.
+     - ``added_by_class.py`` on both releases' final DEFs
+     - run record r25
+   * - 74
+     - The spine picture's caption read as a spacing under the rule, the
+       README gave the top's setup with crosstalk as +9.4 ps against the
+       record's +9.3 ps, and ``runs/signoff.csv`` held release 1.3's
+       figures.
+     - low
+     - The caption names the LEF's spacing and the ruled nets' spacing;
+       the README takes release 2.0's figures from its clean run; the
+       record file holds release 2.0's figures from the working sign-off.
+     - ``record`` in the clean run
+     - run records r26, r27
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section

@@ -493,6 +493,86 @@ Every fix needs cells or a change of routing rules before global routing, so
 both levels were laid out anew from release 1.2's sources of record, not
 patched in metal (*Gouda-RPE release notes*, section *Release 1.3*).
 
+Release 2.0 margins
+-------------------
+
+Release 2.0 keeps every listed net under 90% of the SLVT inverter's margin
+(209.3 mV at SS, 233.5 mV at TT, 252.9 mV at FF) and at least +25 ps of setup
+with the crosstalk terms at SS, at the top and on the flat extraction. The
+causes and the attempts are in run record r25.
+
+.. list-table:: Before and after, ``checks/crosstalk`` (release 1.4: run record r22; release 2.0: run record r26)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+   * - setup at SS with the terms, top
+     - +9.3 ps
+     - +40.0 ps
+   * - setup at SS with the terms, flat
+     - +27.1 ps (stitched)
+     - +28.4 ps (flat extraction), +28.8 ps (stitched)
+   * - setup at SS with the terms, partition
+     - +70.3 ps
+     - +72.1 ps
+   * - hold with the terms, worst of SS, TT and FF, both modes
+     - +4.9 ps (top, shift at SS)
+     - +4.2 ps (stitched, shift at FF); +4.5 ps at the top; +5.2 ps on
+       the flat extraction
+   * - worst spine trunk at SS
+     - 36.9% of the supply (``_09982_``, INVx2)
+     - 28.1%
+   * - worst test net at SS
+     - 32.4%
+     - 30.9%, the worst listed net of release 2.0
+   * - worst reset net at SS
+     - 29.6%
+     - 25.4%
+   * - worst SRAM control net at SS
+     - 34.9% (``_04649_``, INVx1)
+     - 21.9%
+
+.. list-table:: Fixes of release 2.0
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix
+   * - spine trunks, glitch
+     - A drive-two inverter held ``_09982_`` through 4.6 kOhm against 135
+       neighbours. At drive four, a trunk beside the stations with two
+       thirds of its 19 fF coupled to 180 neighbours still read 41.3%.
+     - Every inverter and buffer on a spine trunk has drive eight at least,
+       set in the routed setup pass (``flow/rpe_top/eco.tcl``).
+   * - test and reset trees, glitch
+     - Test nets behind drive-one inverters read up to 35.0%, and a reset
+       branch into the output stage, held through 2 kOhm with two thirds
+       of its load coupled, 40.1%.
+     - Drivers in the ``scan_en``, ``test_mode`` and reset trees have drive
+       four at least, and reset nets of 20 um and more keep twice the least
+       spacing (``flow/rpe_top/route_rules.tcl``).
+   * - SRAM control pins, glitch
+     - A drive-one inverter held an SRAM's ``ce_in`` net through 9.2 kOhm.
+     - Every inverter and buffer on ``ce_in`` and ``we_in`` has drive four
+       and dont_touch (``flow/rpe_part/route_rules.tcl``).
+   * - gather read paths, setup
+     - The FIFO and the output stage spread over 240 um of spine, so the read
+       multiplexers ran from entries north of the middle channel to output
+       registers 180 um south on drive-two wires.
+     - The output stage's registers are placed across the spine at the
+       middle of the FIFO's half before global placement
+       (``flow/rpe_top/regions.tcl``), and the routed setup pass keeps
+       45 ps by its own reading, 14 to 17 ps above the check's.
+   * - output stage, hold
+     - Hold with the terms on the paths from ``out_ready`` is lowest at SS,
+       where the fast-corner hold pass does not look (−2.8 ps).
+     - A hold pass at SS follows the one at FF in the routed repair.
+
+The gather's read paths still set the top's worst setup with the terms, and
+its 871 repair cells stay (``tb/pending``). No RTL, gather structure or spine
+latency changed.
+
 Spacing of the ruled nets
 -------------------------
 
@@ -839,15 +919,16 @@ For integration
 * The partition's timing views carry no crosstalk. A level that places the
   partition must time it flat with crosstalk, as ``checks/crosstalk`` does,
   and leave the partition's internal paths room for the clock path that it
-  adds. Release 1.3's partition keeps at least 70 ps of setup
+  adds. Release 2.0's partition keeps at least 72 ps of setup
   with crosstalk in, alone.
 * Nothing may route over a partition below M6. Top wires over it are
   extracted against its wires only in the flat extraction (``make
   flat-extract``), so a level that places the partition must extract flat.
 * The spine trunks keep twice the least spacing on M5 to M7, and the clock
   and ``test_mode`` nets of 20 um or more twice the least spacing on every
-  layer. A change of the spine's routing must keep those rules, and the
-  trunks' drivers their drive.
+  layer, and so do the reset trees at the top. A change of the spine's
+  routing must keep those rules, and the trunks' drivers their drive of
+  eight.
 * The partition's boundary nets: the broadcast inputs and ``sync_rst_n`` are
   registered at the pins behind input buffers, and the return outputs
   ``rt_*`` leave from registers through buffers of drive four, so each

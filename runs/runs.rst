@@ -505,3 +505,36 @@ folder under the run's name.
      -
      - 252,772 components
      - 190.51 x 414.72 die
+   * - r25_release_2_0_margins
+     - 7199ae1
+     - rpe_top
+     - final, seven layouts judged by the crosstalk check; the last kept
+     - +48.2 (routed repair's own reading)
+     - 0
+     - +9.7
+     -
+     - 0
+     - 17,207
+     - 190.51 x 414.72 die
+   * - r26_release_2_0_signoff
+     - d1f699e
+     - rpe_part
+     - sign-off, SIGNOFF PASS
+     - +91.4
+     - 0
+     - +8.2
+     -
+     - 0
+     -
+     - 82.08 x 198.72 die
+   * - r26_release_2_0_signoff
+     - d1f699e
+     - rpe_top
+     - sign-off, SIGNOFF PASS; own checks pass
+     - +90.3
+     - 0
+     - +12.5
+     -
+     - 0
+     - 17,207
+     - 190.51 x 414.72 die
