@@ -95,6 +95,7 @@ def flat_session(options, corner, work):
     environment = {"FLAT_MODE": "func", "FLAT_CORNER": corner, "FLAT_SDC": options.sdc,
                    "FLAT_TOP_NETLIST": options.top_netlist, "FLAT_PART_NETLIST": options.part_netlist,
                    "FLAT_TOP_SPEF": options.top_spefs[corner], "FLAT_PART_SPEF": options.part_spefs[corner],
+                   "FLAT_ENGINE_SPEF": "",
                    "FLAT_CLOCKS": "propagated", "ANALYSES_LISTS": lists}
     log = os.path.join(work, "logs", "flat_%s.log" % corner)
 
