@@ -852,6 +852,13 @@ area gave a 81 um core and the partition has its inset. The plain
 channels (west, east and centre) are 2.0, 2.0 and 2.16 um, all within the
 12 um limit. The spine and the two strips hold logic.
 
+As built, the die is 190.51 by 414.72 um, the pairs stand 11.88 um apart and
+the strips are 3.24 um (south) and 2.16 um (north) high, so the top's logic
+sits in the spine. From release 2.0 the output stage's registers stand
+across the spine at y = 102.6 um, the middle of the FIFO's half, so that no
+read multiplexer of the FIFO spans more than that half (*Gouda-RPE signal
+integrity*, section *Release 2.0 margins*).
+
 .. list-table::
    :header-rows: 1
 

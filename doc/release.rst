@@ -1,6 +1,30 @@
 Gouda-RPE release notes
 =======================
 
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer respin of release 1.4. The changes of both
+metal-only ECOs (``CORE_LIVE`` of release 1.2, the snapshot handshake of
+release 1.4) are folded into ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/``, and both levels are laid out anew from them, so the
+snapshot register is an ordinary scan flop and both levels carry a full
+set of spare cells again (run record r23). The engine is also extracted
+flat across both levels, and flat timing and the crosstalk check read that
+extraction (run record r24). The crosstalk and noise margins are fixed at
+their causes: the output stage's placement, the routed repair's margins and
+corners, and the drivers and spacing of the listed nets (run record r25,
+*Gouda-RPE signal integrity*, section *Release 2.0 margins*). No RTL
+changed beyond the fold, and the gather's structure and the spine latency
+are as in release 1.4. Releases 1.2 and 1.4 stay buildable from commits
+a484d6d and 343e5ef.
+
+The working sign-off passed at both levels with the own checks (run record
+r26). ``make signoff`` from a clean checkout of commit b83b7bb with an empty
+build folder gave SIGNOFF PASS at both levels with ``lock`` and ``record``
+included, and ``signoff run --release`` then passed at both levels on that
+build (run record r27).
+
 Release 1.4
 -----------
 
@@ -54,6 +78,11 @@ record r22).
      - the snapshot handshake across resets as a metal-only ECO on release
        1.3's routed top, rule spacing measured (r19 to r22); d6854e5 gave
        the same layouts in r21
+   * - 2.0
+     - b83b7bb
+     - both ECOs folded into the sources, both levels laid out anew, the
+       engine extracted flat, crosstalk and noise margins fixed at their
+       causes (r23 to r27)
 
 Release 1.3
 -----------

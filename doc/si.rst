@@ -897,6 +897,19 @@ it.
   gained ground capacitance there (-23.8 and -12.0 mV). No listed net comes over the threshold, and the worst stays at
   the SLVT margin, as in release 1.4.
 
+On release 2.0's layouts (``make level-coupling`` on the build of run
+record r26) the picture is the same. At sign-off's threshold only five pairs
+of a top net and a partition net couple across the levels (0.57 fF, the
+largest ``net3446`` over ``u_part1/_00282_``, 0.125 fF on M7 over M4). At a
+threshold of 0.005 fF there are 423 such pairs with 14.2 fF, most of them
+top M6 over partition M5 and M3 (``ahb_hwdata[11]``, 0.341 fF at most).
+The 104 top nets over a partition gain 76.2 fF, the most ``ahb_hwdata[9]``
+(+3.87 of 12.99 fF), and the partition nets gain 33 to 56 fF per partition
+from the top. Flat against stitched, setup at SS loses 1.4 ps plain and
+0.4 ps with the terms, hold moves by at most +2.0 ps, and the largest glitch
+rise is 6.13 mV on the spine trunk ``_06206_``; the worst listed net,
+``net1419`` of the test trees, reads 194.80 mV in both readings.
+
 Not covered
 -----------
 
