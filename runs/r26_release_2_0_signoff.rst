@@ -96,5 +96,5 @@ Not run
 -------
 
 ``signoff run --release`` was not run on this build. The partition was laid
-out on four threads here and will be on six in the clean run, so its layout
-may differ from this one.
+out on four threads here and on six in the clean run r27, which gave the
+same layouts byte for byte.
