@@ -538,3 +538,25 @@ folder under the run's name.
      - 0
      - 17,207
      - 190.51 x 414.72 die
+   * - r27_release_2_0_clean
+     - b83b7bb
+     - rpe_part
+     - sign-off from a clean checkout, SIGNOFF PASS; release bars pass
+     - +91.4
+     - 0
+     - +8.2
+     -
+     - 0
+     -
+     - 82.08 x 198.72 die
+   * - r27_release_2_0_clean
+     - b83b7bb
+     - rpe_top
+     - sign-off from a clean checkout, SIGNOFF PASS; own checks and release bars pass
+     - +90.3
+     - 0
+     - +12.5
+     -
+     - 0
+     - 17,207
+     - 190.51 x 414.72 die
