@@ -44,6 +44,7 @@ module rpe_top #(
   logic gate_reset_n;
   logic core_rst_n;
   logic part_rst_n;
+  logic ready_rst_n;
 
   top_reset u_reset (
     .clk          (clk),
@@ -52,7 +53,8 @@ module rpe_top #(
     .reset_n      (reset_n),
     .gate_reset_n (gate_reset_n),
     .core_rst_n   (core_rst_n),
-    .part_rst_n   (part_rst_n)
+    .part_rst_n   (part_rst_n),
+    .ready_rst_n  (ready_rst_n)
   );
 
   // ROOT CLOCK GATES
@@ -123,6 +125,7 @@ module rpe_top #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .reset_n       (reset_n),
+    .ready_rst_n   (ready_rst_n),
     .src_valid     (src_valid),
     .src_ready     (src_ready),
     .src_data      (src_data),
@@ -319,6 +322,7 @@ module rpe_top #(
   logic         config_pending;
   logic         snapshot_pending;
   logic         core_live_fabric;
+  logic         bank_readable;
 
   top_ahb u_ahb (
     .hclk             (hclk),
@@ -339,6 +343,7 @@ module rpe_top #(
     .config_pending   (config_pending),
     .snapshot_pending (snapshot_pending),
     .core_live        (core_live_fabric),
+    .bank_readable    (bank_readable),
     .holes            (holes),
     .fills            (fills),
     .snapshot_error   (snapshot_error)
@@ -357,6 +362,7 @@ module rpe_top #(
     .config_pending   (config_pending),
     .snapshot_pending (snapshot_pending),
     .live_fabric      (core_live_fabric),
+    .bank_readable    (bank_readable),
     .clk              (clk),
     .rst_n            (core_rst_n),
     .config_lock      (config_lock),
@@ -383,5 +389,15 @@ module rpe_top #(
     .gate_enable     (gate_enable),
     .run             (run)
   );
+
+  // CHECKS
+  // The snapshot bank and its error bit cross to hclk with no synchronizer,
+  // so they may change only while the fabric side reads them as 0: in the
+  // hclk cycle of the change and in the cycles before and after it.
+  bank_hidden_at_change: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
+    !$stable({snapshot_error, fills, holes}) |-> !bank_readable && !$past(bank_readable));
+
+  bank_hidden_after_change: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
+    !$stable({snapshot_error, fills, holes}) |=> !bank_readable);
 
 endmodule

@@ -19,6 +19,7 @@ module top_ahb (
   input  logic         config_pending,
   input  logic         snapshot_pending,
   input  logic         core_live,         // live flag after the hclk synchronizer
+  input  logic         bank_readable,
   input  logic [255:0] holes,
   input  logic [255:0] fills,
   input  logic         snapshot_error
@@ -99,7 +100,7 @@ module top_ahb (
   assign read_index   = ahb_haddr[11:2];
   assign counter_view = read_index[3:1];
   assign status       = {core_live,
-                         snapshot_error,
+                         snapshot_error && bank_readable,
                          snapshot_pending || snapshot_write,
                          config_pending || config_write};
 
@@ -113,7 +114,7 @@ module top_ahb (
       read_value = {20'd0, zero_plane_next};
     if (read_index[9:3] == 7'h01)
       read_value = {16'd0, scale_next[16*read_index[2:0] +: 16]};
-    if (read_index[9:4] == 6'h04)
+    if (read_index[9:4] == 6'h04 && bank_readable)
       read_value = read_index[0] ? fills[32*counter_view +: 32] : holes[32*counter_view +: 32];
   end
 

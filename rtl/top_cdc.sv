@@ -9,6 +9,7 @@ module top_cdc (
   output logic         config_pending,
   output logic         snapshot_pending,
   output logic         live_fabric,
+  output logic         bank_readable,     // the snapshot bank may be read
 
   input  logic         clk,
   input  logic         rst_n,
@@ -45,12 +46,14 @@ module top_cdc (
   assign config_busy  = config_request != config_ack_fabric;
   assign config_start = config_dirty && !config_busy && live_fabric;
 
-  // The request toggle resets to the acknowledge as it stands, so a fabric
-  // reset alone never makes the core side see a request.
+  // A fabric reset keeps a request that the live core may have seen, so the
+  // core takes it once and the transfer holds still. Without the live flag
+  // the request goes to 0, which the core's acknowledge follows.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      config_request <= config_ack_fabric;
-      config_dirty   <= 1'b1;
+      if (!live_fabric)
+        config_request <= 1'b0;
+      config_dirty <= 1'b1;
     end else begin
       if (config_start)
         config_request <= !config_request;
@@ -63,7 +66,7 @@ module top_cdc (
 
   // Held from the request until the next one, which waits for the acknowledge.
   always_ff @(posedge hclk) begin
-    if (config_start)
+    if (hresetn && config_start)
       config_transfer <= config_registers;
   end
 
@@ -78,10 +81,19 @@ module top_cdc (
   logic snapshot_busy;
   logic snapshot_start;
   logic snapshot_lost;
+  logic snapshot_flight;
+  logic snapshot_merge;
 
-  assign snapshot_busy  = snapshot_request != snapshot_ack_fabric;
-  assign snapshot_start = snapshot_wait && !snapshot_busy && live_fabric;
-  assign snapshot_lost  = snapshot_sent && !live_fabric;
+  assign snapshot_busy   = snapshot_request != snapshot_ack_fabric;
+  assign snapshot_start  = snapshot_wait && !snapshot_busy && live_fabric;
+  assign snapshot_lost   = snapshot_sent && !live_fabric;
+  assign snapshot_flight = snapshot_busy && live_fabric;
+
+  // A write merges with a request being sent, whose clear it joins, and
+  // with one in flight. A clear cannot join a request in flight, since the
+  // core may be reading it, so a write that brings the only clear is sent
+  // after it.
+  assign snapshot_merge = snapshot_start || (snapshot_flight && (!snapshot_clear || clear_hold));
 
   // A fabric reset keeps a request that the live core has, so the core
   // completes it once. Without the live flag the request takes the
@@ -97,7 +109,7 @@ module top_cdc (
 
   always_ff @(posedge hclk) begin
     if (hresetn && snapshot_start)
-      clear_hold <= clear_wait;
+      clear_hold <= clear_wait || (snapshot_write && snapshot_clear);
   end
 
   // A request still unanswered when the live flag falls was lost in a
@@ -108,15 +120,31 @@ module top_cdc (
       snapshot_sent <= 1'b0;
       clear_wait    <= 1'b0;
     end else begin
-      snapshot_wait <= (snapshot_wait && !snapshot_start) || snapshot_write || snapshot_lost;
-      snapshot_sent <= snapshot_start || (snapshot_sent && snapshot_busy && live_fabric);
-      clear_wait    <= (clear_wait && !snapshot_start) || (snapshot_write && snapshot_clear);
+      snapshot_wait <= (snapshot_wait && !snapshot_start) || (snapshot_write && !snapshot_merge) || snapshot_lost;
+      snapshot_sent <= snapshot_start || (snapshot_sent && snapshot_flight);
+      clear_wait    <= (clear_wait && !snapshot_start) || (snapshot_write && snapshot_clear && !snapshot_merge);
     end
   end
 
   // Without the live flag the acknowledge may be cleared, so the toggles
   // say nothing then and the sent flag stands in for them.
   assign snapshot_pending = snapshot_wait || (live_fabric ? snapshot_busy : snapshot_sent);
+
+  // BANK READS
+  // A core reset leaves the snapshot bank as it stands. The fabric side
+  // shows the bank as 0 from the time it sees the live flag fall until a
+  // snapshot is sent again, and while a request is in flight, so no read
+  // samples the bank while it changes.
+  logic bank_cleared;
+
+  always_ff @(posedge hclk) begin
+    if (!live_fabric)
+      bank_cleared <= 1'b1;
+    else if (hresetn && snapshot_start)
+      bank_cleared <= 1'b0;
+  end
+
+  assign bank_readable = live_fabric && !bank_cleared && !snapshot_flight;
 
   // CORE SIDE
 
@@ -146,14 +174,20 @@ module top_cdc (
   end
 
   // CORE COPY
+  // The acknowledge follows the request while the live flag is low, as the
+  // snapshot's does, so the toggles are equal when the flag rises and the
+  // core takes only a transfer that the fabric side sent to the live core.
   logic config_take;
 
-  assign config_take = config_request_core != config_ack && !config_lock;
+  assign config_take = config_request_core != config_ack && core_live && !config_lock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_ack   <= 1'b0;
+      if (!core_live)
+        config_ack <= 1'b0;
       config_valid <= 1'b0;
+    end else if (!core_live) begin
+      config_ack <= config_request_core;
     end else if (config_take) begin
       config_ack   <= !config_ack;
       config_valid <= 1'b1;

@@ -31,11 +31,10 @@ module top_counters (
     );
 
     // SNAPSHOT BANK
+    // A core reset leaves the bank and its error bit as they stand, so they
+    // change only on a snapshot, while the fabric side shows them as 0.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        holes[32*view +: 32] <= '0;
-        fills[32*view +: 32] <= '0;
-      end else if (snapshot) begin
+      if (snapshot) begin
         holes[32*view +: 32] <= hole_count[view];
         fills[32*view +: 32] <= fill_count[view];
       end
@@ -43,9 +42,7 @@ module top_counters (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      snapshot_error <= 1'b0;
-    else if (snapshot)
+    if (snapshot)
       snapshot_error <= error;
   end
 

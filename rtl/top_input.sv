@@ -6,6 +6,7 @@ module top_input #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reset_n,         // synchronized reset, a cycle ahead of rst_n
+  input  logic         ready_rst_n,     // a copy of rst_n for src_ready
 
   input  logic         src_valid,
   output logic         src_ready,
@@ -83,8 +84,10 @@ module top_input #(
       entry_data[write_pointer] <= src_data[45:0];
   end
 
-  // Ready drops in the cycle the core enters reset.
-  assign src_ready = ready_q && reset_n;
+  // Ready drops in the cycle the core enters reset, and stays low in the
+  // cycle before the registers reset even when reset_n is high again after
+  // a pulse of one cycle.
+  assign src_ready = ready_q && reset_n && ready_rst_n;
 
   // HEAD PIXEL
   logic [45:0] head;

@@ -6,7 +6,8 @@ module top_reset (
   output logic reset_n,
   output logic gate_reset_n,           // synchronizer output alone, for the root gates
   output logic core_rst_n,
-  output logic part_rst_n
+  output logic part_rst_n,
+  output logic ready_rst_n             // copy of core_rst_n that drives src_ready alone
 );
 
   logic synced_rst_n;
@@ -36,10 +37,12 @@ module top_reset (
   // The synchronized reset itself only gates src_ready, opens the root
   // gates and launches the partition reset. The top's registers take a
   // copy one cycle later, which keeps their large reset tree off the
-  // src_ready output path.
+  // src_ready output path. src_ready takes a copy of its own, so it stays
+  // low in every cycle that ends at a reset of the top's registers.
   always_ff @(posedge clk) begin
-    core_rst_n <= reset_n;
-    part_rst_n <= reset_n;
+    core_rst_n  <= reset_n;
+    part_rst_n  <= reset_n;
+    ready_rst_n <= reset_n;
   end
 
 endmodule
