@@ -72,19 +72,19 @@ reason = "the toggles of the configuration and snapshot handshakes and the core'
 scheme = "qualified"
 from = ["u_cdc.config_transfer"]
 to = ["u_cdc.core_config"]
-reason = "the transfer word is held from before its request toggles until the acknowledge returns, and the core copy loads it only on the synchronized request"
+reason = "the transfer word loads only with hresetn high, in the hclk cycle in which its request toggles, and holds until the acknowledge returns; a fabric reset keeps a request that the live core may have seen, and the core copy loads only on a toggle seen through its synchronizer with the live flag set, while after a core reset the acknowledge follows the request until the flag is set, so neither reset lets the core load the word while it changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.clear_hold"]
 to = ["u_cdc.error_clear"]
-reason = "the error-clear flag is held with the snapshot request and taken only on the synchronized request"
+reason = "the error-clear flag loads only with hresetn high, in the hclk cycle in which the snapshot request toggles, holds until the next request, and is taken only on the synchronized request; a fabric reset keeps it with the request"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_counters.fills", "u_counters.holes", "u_counters.snapshot_error"]
 to = ["u_ahb.ahb_hrdata"]
-reason = "the snapshot bank changes only while a snapshot is pending, which STATUS bit 1 shows, and the interface defines a read of it only once that bit is 0; the read mux is not gated by the handshake"
+reason = "the snapshot bank and its error bit have no reset and load only on the snapshot strobe, while the request is in flight; the read mux passes them only with the synchronized live flag high, no request in flight and a snapshot sent since the flag last fell, so neither reset lets a read sample them while they change (asserted in rpe_top)"
 
 # SCAN
 [[inserted]]
