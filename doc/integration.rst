@@ -204,9 +204,11 @@ Resets
 * ``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite requires.
   The first transfer after it is taken.
 * Each reset may be applied alone. A core reset keeps the programmed
-  configuration, and a fabric reset returns the registers to their reset
-  values, which apply from the next frame on. *Gouda-RPE specification*,
-  section *Resets*, gives the behaviour of each.
+  configuration, and the snapshot registers read 0 after it until the next
+  snapshot. A fabric reset keeps the snapshot registers and returns the
+  configuration registers to their reset values, which apply from the next
+  frame whose configuration is sent after the reset. *Gouda-RPE
+  specification*, section *Resets*, gives the behaviour of each.
 
 Bring-up
 --------

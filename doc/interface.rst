@@ -185,15 +185,18 @@ changes the whole word. Unlisted addresses read 0 and ignore writes.
      - see fields
      - bit 0 configuration transfer pending, bit 1 snapshot pending,
        bit 2 error bit of the last snapshot, bit 3 ``CORE_LIVE``: the
-       core's live flag through the ``hclk`` synchronizer. After
+       core's live flag through the ``hclk`` synchronizer. Bits 0 and 1
+       read 1 from the read whose address phase is the data phase of the
+       write that starts the transfer or requests the snapshot. After
        ``hresetn`` bit 0 is 1 until the transfer of the reset values has
-       completed, and bit 3 shows the flag as it stands
+       completed, bit 2 is kept, and bit 3 shows the flag as it stands.
+       Bit 2 is 0 after a core reset
    * - 0x008
      - ``SNAPSHOT``
      - WO
      -
      - writing bit 0 as 1 requests a snapshot; bit 1 as 1 also clears the
-       error bit after the copy
+       error bit after the copy. Reads 0
    * - 0x010
      - ``ZERO_PLANE``
      - RW
@@ -208,12 +211,12 @@ changes the whole word. Unlisted addresses read 0 and ignore writes.
    * - 0x100 + 8v
      - ``HOLES[v]``
      - RO
-     - 0
+     - 0 (core reset), kept (fabric reset)
      - snapshot of the hole counter of view ``v``
    * - 0x104 + 8v
      - ``FILLS[v]``
      - RO
-     - 0
+     - 0 (core reset), kept (fabric reset)
      - snapshot of the fill counter of view ``v``
 
 Unused bits read 0. ``SCALE`` and ``ZERO_PLANE`` read back as written.
@@ -235,9 +238,14 @@ Requests that meet
      - The fill's first access comes after the drain's last; no data of
        either tile is lost or mixed.
    * - A configuration write against a frame start
-     - The frame uses the core copy as it stood when its configuration
-       words were sent; a write completes its transfer within a few cycles
-       but never changes a frame that has started.
+     - A write whose transfer has completed (``STATUS`` bit 0 reads 0)
+       before the frame's first word is taken applies to that frame. A
+       write whose transfer is pending when the first word is taken
+       applies to that frame or only from the next, and either is
+       allowed. Either way the frame uses one whole configuration, the core
+       copy as it stood when its configuration words were sent. With
+       ``CORE_LIVE`` at 1, bit 0 reads 0 within 16 ``hclk`` cycles of the
+       last configuration write.
    * - A write to a register during a transfer
      - The register changes at once and reads back new; another transfer
        follows the one in progress.
@@ -248,7 +256,8 @@ Requests that meet
        is taken and none after. Counting never stops for a snapshot.
    * - A snapshot requested while one is pending
      - Merged with the pending one; a clear of the error bit in either
-       applies.
+       applies. With ``CORE_LIVE`` at 1, bit 1 reads 0 within 16 ``hclk``
+       cycles of the last ``SNAPSHOT`` write.
    * - ``SNAPSHOT`` written with bit 1 as 1 and bit 0 as 0
      - Nothing happens.
    * - A snapshot pending when a core reset starts, or written during it
@@ -256,7 +265,9 @@ Requests that meet
        copies the cleared counters. ``STATUS`` bit 1 reads 1 until then,
        whatever the number of snapshots taken before.
    * - A core reset with no snapshot pending
-     - ``STATUS`` bit 1 reads 0 throughout and no copy is made.
+     - ``STATUS`` bit 1 reads 0 throughout and no copy is made. ``HOLES``,
+       ``FILLS`` and bit 2 read the old value or 0 until ``CORE_LIVE`` has
+       read 0, and 0 from then until the next snapshot.
    * - A fabric reset during a snapshot
      - A snapshot already sent to the live core completes once, with its
        error clear; one not yet sent is dropped.

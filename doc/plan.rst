@@ -111,7 +111,8 @@ A frame is a whole number of tiles. The engine keeps its own position from
 the start of each frame and does not need the frame size.
 
 The flags are checked against the position. Every disagreement sets the
-sticky error bit and nothing else, except as listed below.
+sticky error bit and nothing else, except as listed below. The bit is set
+before the first output beat of the tile that holds the offending word.
 
 * Row start is expected exactly at ``x = 0`` and row end exactly at
   ``x = 255``.
@@ -130,10 +131,11 @@ sticky error bit and nothing else, except as listed below.
   is set, and the pixel starts a new frame at position 0.
 
 A pad step fills a position that has no source pixel. It writes zero color
-and no depth. Padded positions are otherwise rendered like any other
-position: their depth entries stay invalid and can be crack-filled from
-valid neighbours, and fetch reads the zero color where the source position
-falls on them.
+and no depth entry. Padded positions are otherwise rendered like any other
+position. A padded position's depth entry is valid only where a source
+pixel of its row scatters onto it, and it can be crack-filled from valid
+neighbours otherwise. Fetch reads the zero color where the source position
+falls on a padded position.
 
 After a core reset the engine accepts and discards source pixels until one
 carries the frame-start flag. Discarded pixels produce no output, no count
@@ -154,8 +156,10 @@ one configuration, the one in the core copy when its configuration words
 were sent.
 
 The core copy is loaded from the fabric registers by a request and
-acknowledge transfer. A transfer starts when a register is written, after
-a fabric reset, and after a core reset. The scheduler starts no frame
+acknowledge transfer. A transfer starts when ``ZERO_PLANE`` or a
+``SCALE`` register is written, after a fabric reset, and after a core
+reset. The core takes a transfer only while its live flag is set
+(*Core live flag*). The scheduler starts no frame
 while the core copy is not valid, so after a core reset the first frame
 waits for the transfer and uses the registers as they stand, with no AHB
 write needed. A transfer that completes while configuration words are
@@ -411,19 +415,25 @@ after ``rst_n`` falls is lost with the rest of the traffic, and
 A core reset (``rst_n`` low) alone:
 
 * clears every core register of the top and the partitions, including the
-  tile positions, the pipelines, the output FIFO, the counters, the
-  snapshot registers and the error bit, and marks the core copy of the
-  configuration invalid;
+  tile positions, the pipelines, the output FIFO, the counters and the
+  error bit, and marks the core copy of the configuration invalid. The
+  snapshot registers keep their copy, which the bus reads as 0 from then
+  until the next snapshot (*Snapshots across resets*);
 * holds ``src_ready`` and ``out_valid`` low, and loses every pixel and
-  tile in flight;
+  tile in flight. ``src_ready`` is low from the cycle in which the
+  synchronizer output falls, through the cycle that ends at the reset of
+  the top's registers one edge later, until the bank clear ends, for a
+  pulse of any width;
 * leaves the fabric registers and the AHB slave working. A snapshot
   requested meanwhile waits until the live flag is set again
   (*Snapshots across resets*).
 
 After it, the partitions clear their warped-depth banks, the configuration
 is transferred again, and ``src_ready`` rises a fixed number of cycles
-after the reset ends. Source pixels are then discarded until a frame
-start.
+after the reset ends. If ``hresetn`` is low when the transfer that follows
+the core reset would start, ``src_ready`` rises at that count or within 16
+``hclk`` cycles after ``hresetn`` rises, whichever is later. Source pixels
+are then discarded until a frame start.
 
 Core live flag
 ~~~~~~~~~~~~~~
@@ -461,9 +471,13 @@ reset it shows the flag as it stands.
 A fabric reset (``hresetn`` low) alone:
 
 * returns the registers to their reset values, drops a snapshot that has
-  not yet been sent to the core, and holds ``ahb_hreadyout`` high with ``ahb_hrdata`` at 0 and
-  ``ahb_hresp`` OKAY, accepting no transfer;
-* leaves the core running. The reset values are transferred to the core
+  not yet been sent to the core, and holds ``ahb_hreadyout`` high with
+  ``ahb_hrdata`` at 0 and ``ahb_hresp`` OKAY, accepting no transfer. It
+  keeps ``HOLES``, ``FILLS`` and ``STATUS`` bit 2, whose reset value 0 is
+  that of a core reset;
+* leaves the core running. A configuration transfer already sent to the
+  live core completes, and none starts during the reset, so the core copy
+  stays as it was until then. The reset values are transferred to the core
   copy after the reset, and apply from the next frame whose configuration
   is sent after that.
 
@@ -501,11 +515,21 @@ snapshots taken before it. From release 1.4 it does not:
   core completes it once. While it does not see the flag, the request
   toggle takes the synchronized acknowledge instead, which sets both
   toggles at power-up.
+* A write merges with a request that is waiting, being sent or in flight,
+  and makes no second copy. Its error clear joins a request that is
+  waiting or being sent. A request already in flight without a clear
+  cannot take one, because the core may be reading the flag, so a write
+  that brings the only clear is sent as one more request once the first
+  completes. Seen from the bus, that is one snapshot taken later, with the
+  clear.
+* A core reset leaves the snapshot registers and their error bit as they
+  stand, so they change only when a copy is made, while a request is in
+  flight. The fabric side reads them as 0 from the time it sees the live
+  flag fall until a snapshot has been sent and completed, and while a
+  request is in flight, so no read samples them while they change.
 
-In normal operation, with both resets high, the handshake behaves exactly
-as in release 1.3. The outcomes below hold whatever the number of
-snapshots taken before. A snapshot counts as pending from the write until
-bit 1 reads 0, and the reads are those of ``STATUS`` through the bus.
+The outcomes below hold whatever the number of snapshots taken before. A
+snapshot is pending from its write until ``STATUS`` bit 1 would read 0.
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +538,9 @@ bit 1 reads 0, and the reads are those of ``STATUS`` through the bus.
      - outcome
    * - Core reset with no snapshot pending
      - Bit 1 reads 0 at every read before, during and after the reset, and
-       no copy is made. The snapshot registers and the error bit read 0
-       from the reset on, until the next snapshot.
+       no copy is made. A read of the snapshot registers or the error bit
+       returns the old value or 0 until ``CORE_LIVE`` has read 0 after the
+       reset, and 0 from then until the next snapshot.
    * - Snapshot written while the core is in reset, or before
        ``CORE_LIVE`` reads 1 after it
      - It waits, with bit 1 at 1, and is sent once the fabric side sees
@@ -597,7 +622,10 @@ Throughput and latency
   view pixels per cycle from the first output beat to the last.
 * Output latency: once the last source word of a tile is taken,
   ``out_valid`` is high within 2,000 cycles whatever ``out_ready`` does,
-  and each beat then stays offered until it is taken. The bound is loose
+  and each beat then stays offered until it is taken. For a tile closed by
+  pad steps, the bound counts from the word that closes it (a frame end
+  before ``p = 1023``, or a frame start at a nonzero position) and grows
+  by two cycles for each pad step. The bound is loose
   on purpose, because the exact latency follows from the pipelines and
   is not part of the interface.
 * Spine: at most four cycles from the top's launch register to every
