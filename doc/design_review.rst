@@ -20,8 +20,10 @@ to 63 are release 1.4's change request, its method, the three findings
 of release 1.3's review that it closes, and what its own work found. Rows
 64 to 74 are release 2.0's respin: the folded sources, the flat extraction,
 the margins fixed at their causes and the smaller findings of release 1.4's
-review. Rows 75 to 85 are release 2.1's speed grade at 1.30 GHz and release
-2.0's review findings. The plan was changed as the table says.
+review. Rows 75 to 86 are release 2.1's speed grade at 1.30 GHz and release
+2.0's review findings, and rows 87 to 90 are the four defects at the
+top's reset and clock-domain boundaries that release 2.2 mends. The plan
+was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
 count on its edge, the read-modify-write path at SS or the two cycles of
@@ -944,6 +946,63 @@ fail from the plan's numbers.
        ``tb/pending``.
      - ``checks/crosstalk`` at every level, mode and corner at both grades
      - run records r31, r32
+   * - 87
+     - ``SNAPSHOT`` written with 0x3 and then with 0x1 in the next data
+       phase, after a frame that set the error bit. The second write made
+       a second request once the first was acknowledged, so the copy that
+       firmware read was taken after the first one's clear and bit 2 read
+       0.
+     - high
+     - A write merges with a request being sent or in flight, and its clear
+       joins a request being sent. A clear that a request in flight lacks
+       is sent as one more request after it, because the core may be
+       reading the held flag.
+     - bench ``snapshot_merge``; planted fault ``snapshot_merge_never``
+     - run record r33
+   * - 88
+     - ``rst_n`` low across one ``clk`` edge with a frame start offered.
+       ``src_ready`` was high again in the cycle that ends at the reset of
+       the top's registers, so the word taken there was lost, and with it
+       the frame.
+     - high
+     - ``src_ready`` also takes a copy of the top's registered reset of its
+       own, kept off the large reset tree, so it is low from the
+       synchronizer output's fall until the bank clear ends. No minimum
+       width for ``rst_n`` is added.
+     - bench ``core_pulse``; planted fault ``ready_reset_copy_dropped``
+     - run record r33
+   * - 89
+     - A configuration write two ``hclk`` edges before ``hresetn`` falls,
+       and a frame whose configuration words go out inside the fabric
+       reset. The reset withdrew a request that the core may have seen and
+       loaded the transfer word with the reset values, so the frame used
+       the reset values, and the core copy could be taken while it changed.
+     - high
+     - A fabric reset keeps a request while it sees the live flag and loads
+       no transfer word. The core side's acknowledge follows the request
+       while the live flag is low and the core takes a transfer only with
+       the flag set, so a core reset cannot make it load a word that the
+       fabric side is changing either. The crossing reasons now hold under
+       each reset alone.
+     - bench ``fabric_write_reset``; planted fault
+       ``config_request_withdrawn``; sign-off ``crossings``
+     - run record r33
+   * - 90
+     - ``HOLES``, ``FILLS`` and ``STATUS`` read back to back while ``rst_n``
+       falls. The core reset cleared the snapshot registers at an edge with
+       no phase relation to ``hclk`` while the bus read them through an
+       ungated multiplexer.
+     - high
+     - A core reset leaves the snapshot registers as they stand. The
+       fabric side reads them as 0 from the time it sees the live flag
+       fall until a snapshot has been sent and completed, and while a
+       request is in flight. Two assertions in ``rpe_top`` check that they
+       change only while so gated, and their crossing is judged as
+       qualified.
+     - bench ``bank_reads`` with the assertions; planted faults
+       ``bank_core_reset`` and ``bank_read_ungated``; sign-off
+       ``crossings``
+     - run record r33
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section

@@ -165,3 +165,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/skid_loads_always.patch"
 fails = "bench"
+
+# Release 2.2's mends at the reset and clock-domain boundaries, each undone. A bank that a
+# core reset clears trips the bank assertions in rpe_top; a read mux with no gate is a fault
+# of the crossing's structure, judged on the synthesized netlist as above.
+[[fault]]
+patch = "tests/cases/faults/bank_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bank_read_ungated.patch"
+build = "make build/rpe_top/reference.def && mkdir -p build/rpe_top/final && cp build/rpe_top/reference.def build/rpe_top/final/rpe_top.def"
+fails = "crossings:qualified/u_counters.fills"
