@@ -484,6 +484,11 @@ class Snapshots:
         return None if self.request is None else self.request & 1
 
     def write(self, clear=False, send=True):
+        # A write while a request is in flight merges with it. Only an error
+        # clear that the request lacks is sent after it, as one more request,
+        # which from the bus is one snapshot taken later with the clear.
+        if self.sent and (not clear or self.clear_sent):
+            return
         self.waiting = True
         self.clear_waiting = self.clear_waiting or clear
         if send:

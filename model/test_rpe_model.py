@@ -358,6 +358,38 @@ class SnapshotTest(unittest.TestCase):
         self.assertFalse(snapshots.engine.error)
         self.assertEqual((snapshots.request, snapshots.copies), (0, 2))
 
+    def test_merged_in_flight(self):
+        # the second write finds the first request in flight
+        for second_clear in (False, True):
+            snapshots = self.start(0)
+            snapshots.write(clear=True)
+            snapshots.write(clear=second_clear)
+            snapshots.complete()
+            self.assertEqual(snapshots.copies, 1)
+            self.assertTrue(snapshots.registers[2])
+            self.assertFalse(snapshots.engine.error)
+
+    def test_clear_after_flight(self):
+        # a clear that the request in flight lacks follows it
+        snapshots = self.start(0)
+        snapshots.write()
+        snapshots.write(clear=True)
+        snapshots.complete()
+        self.assertEqual(snapshots.copies, 2)
+        self.assertTrue(snapshots.registers[2])
+        self.assertFalse(snapshots.engine.error)
+
+    def test_merged_with_resent(self):
+        snapshots = self.start(0)
+        snapshots.write()
+        snapshots.core_reset()
+        snapshots.core_release()
+        snapshots.live_seen()
+        self.assertTrue(snapshots.sent)
+        snapshots.write()
+        snapshots.complete()
+        self.assertEqual((snapshots.registers, snapshots.copies), (self.ZERO, 1))
+
     def test_core_reset_with_none_pending(self):
         def scenario(snapshots):
             snapshots.write()
