@@ -66,10 +66,10 @@
       "+test=stalls +seed=2",
       "+test=core_reset +verilator+seed+3 +next=core_live",
       "+test=fabric_reset +next=snapshot_reset",
-      "+test=config",
-      "+test=frames",
-      "+test=flat",
-      "+test=depth",
+      "+test=config +next=snapshot_merge",
+      "+test=frames +next=core_pulse",
+      "+test=flat +next=fabric_write_reset",
+      "+test=depth +next=bank_reads",
       "+test=padded +verilator+seed+9",
       "+test=mixed +seed=10",
       "+test=counters",

@@ -44,10 +44,17 @@ WRITE_STATUS = 0x21
 SNAPSHOT_CHECK = 0x22
 STREAM_ACTION = 0x23
 SNAPSHOT_LABEL = 0x24
+CORE_PULSE = 0x25
+SNAPSHOT_PAIR = 0x26
+WRITE_FABRIC_RESET = 0x27
+FABRIC_JOIN = 0x28
+BANK_VALUE = 0x29
+BANK_STREAM = 0x2A
 
 # operations that use the AHB-Lite bus from the schedule
 BUS_OPERATIONS = {WRITE, READ, READ_MASKED, WRITE_READ, SNAPSHOT, SNAPSHOT_REQUEST,
-                  POLL_SNAPSHOT, POLL_CONFIG, FABRIC_RESET, POLL_LIVE, WRITE_STATUS}
+                  POLL_SNAPSHOT, POLL_CONFIG, FABRIC_RESET, POLL_LIVE, WRITE_STATUS,
+                  SNAPSHOT_PAIR, WRITE_FABRIC_RESET}
 
 # BENCH ARRAY SIZES
 SOURCE_DEPTH = 32768
@@ -59,6 +66,10 @@ RESET_MARGIN = 16
 
 # clk cycles after a core reset ends in which the core takes no source word
 CLEAR_CYCLES = 256
+
+# clk cycles of a fabric reset still to run when a frame is offered inside it,
+# so that the frame's configuration words go out before the reset ends
+FABRIC_SEND_MARGIN = 200
 
 # STREAM ACTIONS
 # fields of the argument of a STREAM_ACTION operation
@@ -94,6 +105,8 @@ class Case:
         self.snapshots = m.Snapshots(self.engine)
         self.release_cycles = CLEAR_CYCLES   # clk cycles since a core reset ended, at least
         self.release_actions = 0            # bus actions since then
+        self.fabric_running = False         # a fabric reset runs beside the schedule
+        self.fabric_clk_left = 0            # clk cycles of it left, at least
         self._segment(0)
         # the bench releases rst_n just before the first operation
         self._live_edge(True)
@@ -101,6 +114,8 @@ class Case:
     def _op(self, code, arg=0, value=0):
         if self.streaming and code in BUS_OPERATIONS:
             raise ScheduleError(f"{self.name}: bus access during a STATUS stream")
+        if self.fabric_running and (code in BUS_OPERATIONS or code in (STATUS_STREAM, BANK_STREAM)):
+            raise ScheduleError(f"{self.name}: bus access during a fabric reset of its own")
         self.operations.append([code, arg, value & 0xFFFFFFFF])
 
     def _segment(self, start):
@@ -115,7 +130,9 @@ class Case:
     # SOURCE AND OUTPUT
 
     def send(self, words):
-        if self.config_pending:
+        if self.fabric_running and self.fabric_clk_left < FABRIC_SEND_MARGIN:
+            raise ScheduleError(f"{self.name}: frame offered too late in the fabric reset")
+        if self.config_pending and not self.fabric_running:
             raise ScheduleError(f"{self.name}: source resumed before the configuration poll")
         if self.repeat_beats is not None:
             raise ScheduleError(f"{self.name}: source sent after a repeated block")
@@ -204,6 +221,7 @@ class Case:
 
     def idle(self, cycles):
         self._op(IDLE, 0, cycles)
+        self.fabric_clk_left -= cycles
         self.release_cycles += cycles
         self.live_wait = max(0, self.live_wait - cycles)
         if self.live_wait == 0:
@@ -316,6 +334,26 @@ class Case:
         self._op(SNAPSHOT, 0, 1 | int(clear) << 1)
         self._counter_reads(*self.snapshots.registers)
 
+    def snapshot_pair(self, first_clear, second_clear, gap):
+        # two writes whose data phases end gap hclk edges apart, the second
+        # while the first is pending, then the registers once bit 1 reads 0
+        if gap not in (1, 2):
+            raise ScheduleError(f"{self.name}: second snapshot write {gap} edges after the first may find it done")
+        if self.pushed != self.limit:
+            raise ScheduleError(f"{self.name}: snapshot while the source is still running")
+        if self.waited_beats != len(self.engine.beats):
+            self.wait_output()
+        if self.engine.error != self.engine.error_at_close:
+            raise ScheduleError(f"{self.name}: snapshot error bit depends on a tile still open")
+        self._snapshots_live()
+        self.snapshots.write(first_clear)
+        self.snapshots.write(second_clear)
+        self.snapshots.complete()
+        first = 1 | int(first_clear) << 1
+        second = 1 | int(second_clear) << 1
+        self._op(SNAPSHOT_PAIR, gap, first | second << 8)
+        self._counter_reads(*self.snapshots.registers)
+
     # RESETS
 
     def _core_reset(self, maybe_copied=False):
@@ -338,6 +376,68 @@ class Case:
         self.snapshots.core_release()
         self.release_cycles = 0
         self.release_actions = 0
+
+    def core_pulse(self, words, offer_edge=None, narrow=False):
+        # rst_n low across one clk edge, with the frame's first word offered
+        # from offer_edge on, so that no edge before the one that resets the
+        # top's registers can take it
+        if offer_edge is None:
+            offer_edge = 1 if self.test_mode else 2
+        if self.pushed != self.limit or self.waited_beats != len(self.engine.beats):
+            raise ScheduleError(f"{self.name}: core reset pulse with traffic in flight")
+        if not words or not m.flag(words[0], m.FRAME_START):
+            raise ScheduleError(f"{self.name}: the word offered across the pulse must start a frame")
+        if self.registers.core_live is not True:
+            raise ScheduleError(f"{self.name}: core reset pulse while the live flag may be changing")
+        self._core_reset()
+        self._live_edge(False)
+        self.snapshots.core_release()
+        self.release_cycles = 0
+        self.release_actions = 0
+        self.source.extend(words)
+        self.limit = len(self.source)
+        self.waited_beats = self.reset_start
+        self.segments.append((len(self.operations), self.reset_start))
+        self._op(CORE_PULSE, 0, self.reset_start)
+        self._op(EXPECT, offer_edge | int(narrow) << 8, self.limit)
+        # the flag falls and rises again within the pulse's own count
+        self.live_target = True
+        self.live_wait = m.live_edge_count(False, self.test_mode) + m.live_settle_cycles(True, self.test_mode)
+
+    def fabric_reset_after_write(self, address, value, cycles, delay=2):
+        # The write's own transfer may or may not complete before hresetn
+        # falls, so the value written must be the one programmed and already
+        # transferred: either outcome then leaves the core copy as it stood.
+        if self.config_pending or self.registers.read(address) != value:
+            raise ScheduleError(f"{self.name}: write ahead of the fabric reset would leave the frame undecided")
+        self.registers.write(address, value)
+        if self._fabric_reset_model():
+            raise ScheduleError(f"{self.name}: snapshot pending across the fabric reset")
+        self._op(WRITE_FABRIC_RESET, address, value)
+        self._op(EXPECT, delay, cycles)
+        self.fabric_running = True
+        self.fabric_clk_left = math.floor(cycles * m.HCLK_PERIOD_NS / m.CLK_PERIOD_NS)
+
+    def fabric_join(self):
+        self.fabric_running = False
+        self._op(FABRIC_JOIN)
+
+    def bank_values(self):
+        # the copy that the snapshot registers hold, for the reads across a core reset
+        holes, fills, error = self.snapshots.registers
+        self._op(BANK_VALUE, m.STATUS_ADDRESS, int(error) << 2)
+        for view in range(m.VIEWS):
+            self._op(BANK_VALUE, m.holes_address(view), holes[view])
+            self._op(BANK_VALUE, m.fills_address(view), fills[view])
+
+    def bank_stream(self, on):
+        if on == self.streaming:
+            raise ScheduleError(f"{self.name}: bank stream already {'on' if on else 'off'}")
+        if on and self.snapshots.pending():
+            raise ScheduleError(f"{self.name}: bank reads with a snapshot pending")
+        self.streaming = on
+        self.stream_edges = []
+        self._op(BANK_STREAM, 0, int(on))
 
     def _snapshots_live(self):
         if self.snapshots.core == m.WAKING:
@@ -1207,6 +1307,135 @@ def run_snapshot_reset(case):
     case.snapshot()
 
 
+# RESETS AND REQUESTS AT THE DOMAIN BOUNDARIES
+# These cases follow another case in one simulation, so each starts with a
+# core reset, which clears the counters and the error bit that it left.
+
+def clear_core(case):
+    case.core_reset_assert()
+    case.idle(8)
+    case.core_reset_release()
+    case.idle(m.live_settle_cycles(True))
+
+
+def row_start_frame(case, rng):
+    # a frame whose first row claims to start at x = 5 sets the error bit
+    words = frame_words([layered_tile(rng)], rng)
+    set_flag(words, 0, m.ROW_START, False)
+    set_flag(words, 5, m.ROW_START, True)
+    case.send(words)
+    case.wait_source()
+    case.wait_output()
+
+
+# (clear in the first write, clear in the second, hclk edges between their data phases)
+SNAPSHOT_PAIRS = [(True, False, 1), (True, False, 2), (True, True, 1), (True, True, 2),
+                  (False, True, 1), (False, True, 2), (False, False, 1), (False, False, 2)]
+
+
+def run_snapshot_merge(case):
+    # A second write to SNAPSHOT in the cycle in which the first request is
+    # sent, or while it is in flight, merges with it: one copy holds the
+    # error bit as the frame left it, and a clear in either write clears the
+    # bit after that copy, which the next snapshot shows.
+    rng = case.rng
+    clear_core(case)
+    case.snapshot_checks()
+    case.program(ODD)
+    for first, second, gap in SNAPSHOT_PAIRS:
+        row_start_frame(case, rng)
+        case.snapshot_pair(first, second, gap)
+        if not case.snapshots.registers[2]:
+            raise ScheduleError(f"{case.name}: the pair's copy lost the error bit")
+        case.snapshot()
+    case.snapshot(clear=True)
+    case.snapshot()
+
+
+def run_core_pulse(case):
+    # rst_n low across one clk edge, with a frame start offered from the
+    # edge after which the top's own reset could take it, wide and narrow,
+    # and in test mode, where rst_n skips its synchronizer. CORE_LIVE is
+    # judged at every read across each pulse.
+    rng = case.rng
+    case.idle(m.live_settle_cycles(True))
+    case.live_checks()
+    case.program(ODD)
+    pulses = [(2, False, False), (3, True, False), (1, False, True), (2, True, False)]
+    for offer_edge, narrow, test_mode in pulses:
+        clean_frame(case, rng)
+        if test_mode:
+            case.test_pins(test_mode=True)
+        case.status_stream(True)
+        case.idle(rng.randint(2, 9))
+        words = frame_words([layered_tile(rng)], rng)
+        case.core_pulse(words, offer_edge, narrow)
+        case.idle(m.live_edge_count(False, test_mode) + m.live_settle_cycles(True, test_mode)
+                  + rng.randint(0, 12))
+        case.status_stream(False)
+        if test_mode:
+            case.test_pins()
+        case.wait_source()
+        case.wait_output()
+    case.snapshot()
+
+
+def run_fabric_write_reset(case):
+    # A configuration register is written and hresetn falls two hclk edges
+    # after the write's data phase, for 250 to 400 hclk cycles, while a frame
+    # is offered and its configuration words go out. The frame renders with
+    # the programmed configuration, and the reset values apply from the first
+    # frame whose configuration is sent after their transfer. The value
+    # written is the one already programmed, because the specification does
+    # not say whether a transfer under way when hresetn falls completes, and
+    # so both outcomes give the same frame.
+    rng = case.rng
+    clear_core(case)
+    for address in (m.ZERO_PLANE_ADDRESS, m.scale_address(rng.randrange(m.VIEWS))):
+        case.program(ODD)
+        clean_frame(case, rng)
+        case.idle(100)
+        case.fabric_reset_after_write(address, case.registers.read(address), rng.randint(250, 400))
+        case.idle(rng.randint(100, 160))
+        case.send(frame_words([layered_tile(rng)], rng))
+        case.wait_source()
+        case.fabric_join()
+        case.wait_output()
+        case.read(m.ZERO_PLANE_ADDRESS)
+        case.read(address)
+        case.poll_config()
+        clean_frame(case, rng)
+    case.snapshot()
+
+
+def run_bank_reads(case):
+    # HOLES, FILLS and STATUS bit 2 hold a copy with every count and the
+    # error bit nonzero, and are read back to back across a core reset,
+    # until CORE_LIVE has read 0 and then 1 again, with no snapshot pending.
+    rng = case.rng
+    clear_core(case)
+    case.live_checks()
+    case.snapshot_checks()
+    case.program(UNIT)
+    for _ in range(3):
+        row_start_frame(case, rng)
+        case.snapshot()
+        holes, fills, error = case.snapshots.registers
+        if not error or min(holes + fills) == 0:
+            raise ScheduleError(f"{case.name}: a copy with a zero count or no error bit")
+        case.bank_values()
+        case.bank_stream(True)
+        case.idle(rng.randint(10, 40))
+        case.core_reset_assert()
+        case.idle(m.live_settle_cycles(False) + rng.randint(4, 20))
+        case.core_reset_release()
+        case.idle(m.live_settle_cycles(True) + rng.randint(4, 20))
+        case.bank_stream(False)
+        case.poll_config()
+        case.snapshot()
+    case.snapshot()
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "stalls": (run_stalls, 2),
@@ -1223,6 +1452,10 @@ RUNS = {
     "scan_enable": (run_scan_enable, 13),
     "core_live": (run_core_live, 14),
     "snapshot_reset": (run_snapshot_reset, 15),
+    "snapshot_merge": (run_snapshot_merge, 16),
+    "core_pulse": (run_core_pulse, 17),
+    "fabric_write_reset": (run_fabric_write_reset, 18),
+    "bank_reads": (run_bank_reads, 19),
 }
 
 

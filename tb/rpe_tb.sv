@@ -17,6 +17,8 @@ module rpe_tb;
   // so that gate-level runs with zero-delay clock gates see no race.
   localparam real HOLD_NS         = 0.05;
   localparam int RESET_EDGES     = 5;       // edges sampling rst_n low before outputs must show it
+  localparam int READY_LOW_EDGE  = 4;       // first edge after rst_n falls that must not take a word
+  localparam int READY_LOW_TEST_EDGE = 2;   // the same in test mode, where rst_n skips its synchronizer
   localparam int QUIET_CYCLES    = 1000;    // watched for stray beats at the end
   localparam real CLK_PERIOD_NS  = 0.8417;
   localparam real HCLK_PERIOD_NS = 2.5004;
@@ -59,6 +61,12 @@ module rpe_tb;
   localparam logic [7:0] OP_SNAPSHOT_CHECK     = 8'h22;
   localparam logic [7:0] OP_STREAM_ACTION      = 8'h23;
   localparam logic [7:0] OP_SNAPSHOT_LABEL     = 8'h24;
+  localparam logic [7:0] OP_CORE_PULSE         = 8'h25;
+  localparam logic [7:0] OP_SNAPSHOT_PAIR      = 8'h26;
+  localparam logic [7:0] OP_WRITE_FABRIC_RESET = 8'h27;
+  localparam logic [7:0] OP_FABRIC_JOIN        = 8'h28;
+  localparam logic [7:0] OP_BANK_VALUE         = 8'h29;
+  localparam logic [7:0] OP_BANK_STREAM        = 8'h2A;
 
   // REGISTERS
   localparam logic [11:0] STATUS_ADDRESS   = 12'h004;
@@ -145,7 +153,7 @@ module rpe_tb;
   logic [63:0]  operations [OPERATION_DEPTH];
   string        test_name = "workload";
   string        case_dir = "tests/cases";  // other TAPS builds read cases generated for them
-  string        next_name = "";             // a second case run after the first
+  string        next_name = "";             // cases run after the first, separated by commas
   int unsigned  seed = 1;
 
   // A repeated block at the end of a run is stored once. Its words are
@@ -255,6 +263,8 @@ module rpe_tb;
   logic [127:0] held_data = '0;
   int reset_low_edges = 0;
   int release_edges = 0;
+  int fall_edges = 0;                 // edges since rst_n was first sampled low, from 1
+  logic fall_test_mode = 1'b0;
   logic reset_seen = 1'b0;
   logic checking = 1'b0;
 
@@ -284,6 +294,10 @@ module rpe_tb;
     // edge sampling rst_n low and out_valid may take two more cycles, so
     // the fifth edge is the first that must see the outputs low.
     if (rst_n !== 1'b1) begin
+      if (reset_low_edges == 0) begin
+        fall_edges = 0;
+        fall_test_mode = test_mode === 1'b1;
+      end
       reset_low_edges++;
       release_edges = 0;
       if (reset_low_edges >= 2)
@@ -293,6 +307,7 @@ module rpe_tb;
       if (reset_seen)
         release_edges++;
     end
+    fall_edges++;
     if (reset_low_edges >= RESET_EDGES)
       checking = 1'b1;
 
@@ -303,10 +318,13 @@ module rpe_tb;
       // outputs while the core is in reset and clearing
       if (reset_low_edges >= RESET_EDGES && out_valid !== 1'b0)
         fail("out_valid high during core reset");
-      if ((reset_low_edges >= RESET_EDGES || (release_edges > 0 && release_edges <= CLEAR_CYCLES))
-          && src_ready !== 1'b0)
-        fail($sformatf("src_ready high %0d cycles after the core reset",
-                       reset_low_edges >= RESET_EDGES ? 0 : release_edges));
+      // A word may be taken in the first cycles after rst_n falls, and from
+      // the edge at which the top's registers reset none may be until the
+      // bank clear ends, however short the pulse on rst_n.
+      if (fall_edges >= (fall_test_mode ? READY_LOW_TEST_EDGE : READY_LOW_EDGE)
+          && (reset_low_edges > 0 || release_edges <= CLEAR_CYCLES) && src_ready !== 1'b0)
+        fail($sformatf("src_ready high at clk edge %0d after rst_n fell, %0d after it rose",
+                       fall_edges, reset_low_edges > 0 ? 0 : release_edges));
 
       // a stalled beat is held unchanged
       if (held_valid && reset_low_edges == 0 && (out_valid !== 1'b1 || out_data !== held_data))
@@ -437,6 +455,11 @@ module rpe_tb;
 
   task automatic fabric_reset(input int cycles);
     ahb_align();
+    hold_fabric_reset(cycles);
+  endtask
+
+  // called at an hclk edge, hresetn is sampled low from the next one
+  task automatic hold_fabric_reset(input int cycles);
     hresetn <= #HOLD_NS 1'b0;
     ahb_idle();
     @(posedge hclk);
@@ -515,6 +538,201 @@ module rpe_tb;
     end
   endtask
 
+  // SNAPSHOT WRITES THAT MEET
+  // Two writes to SNAPSHOT whose data phases end gap hclk edges apart. At a
+  // gap of 1 the second write's data phase is the cycle in which the first
+  // request goes out, and at 2 the request is still in flight, because the
+  // two-flop synchronizers on both sides keep its acknowledge from the
+  // fabric side for longer.
+  task automatic snapshot_pair(input logic [31:0] first, input logic [31:0] second, input int gap);
+    ahb_align();
+    ahb_address(SNAPSHOT_ADDRESS, 1'b1);
+    @(posedge hclk);
+    for (int step = 0; step <= gap; step++) begin
+      if (step == gap - 1)
+        ahb_address(SNAPSHOT_ADDRESS, 1'b1);
+      else
+        ahb_idle();
+      if (step == 0)
+        ahb_hwdata <= #HOLD_NS first;
+      if (step == gap)
+        ahb_hwdata <= #HOLD_NS second;
+      @(posedge hclk);
+    end
+  endtask
+
+  // SHORT CORE RESET
+  // rst_n is low across exactly one clk edge (edge 1). The next source words
+  // are first offered just after edge offer_edge, so that the first edge
+  // that can take them is the one after it. A narrow pulse falls late in
+  // the cycle before edge 1 and rises just after it.
+  task automatic core_pulse(input int offer_edge, input logic narrow, input int limit);
+    @(posedge clk);
+    if (src_ready !== 1'b1)
+      fail("src_ready low ahead of the core reset pulse, so the pulse shows nothing");
+    if (narrow)
+      #0.70;
+    else
+      #0.29;
+    rst_n = 1'b0;
+    if (offer_edge <= 1)
+      source_limit = limit;
+    @(posedge clk);
+    if (narrow)
+      #0.10;
+    else
+      #0.29;
+    rst_n = 1'b1;
+    if (offer_edge > 2) begin
+      repeat (offer_edge - 2) @(posedge clk);
+      #0.3;
+    end
+    if (offer_edge >= 2)
+      source_limit = limit;
+  endtask
+
+  // FABRIC RESET AFTER A WRITE
+  // hresetn is sampled low from the delay-th hclk edge after the end of the
+  // write's data phase. The reset runs on its own, so that the schedule can
+  // offer source words inside it, and the bus is left alone until the join.
+  logic        fabric_running = 1'b0;
+  logic [11:0] fabric_address;
+  logic [31:0] fabric_data;
+  int          fabric_delay;
+  int          fabric_cycles;
+
+  task automatic write_fabric_reset();
+    logic [11:0] address;
+    logic [31:0] data;
+    int delay;
+    int cycles;
+    int taken;
+    address = fabric_address;
+    data = fabric_data;
+    delay = fabric_delay;
+    cycles = fabric_cycles;
+    ahb_write(address, data);
+    $display("fabric reset: write of %h to %h ends at %0.3f ns, hresetn sampled low from %0d hclk edges later",
+             data, address, $realtime, delay);
+    repeat (delay - 1) @(posedge hclk);
+    taken = source_taken;
+    hold_fabric_reset(cycles);
+    if (source_taken == taken)
+      fail("no source word taken inside the fabric reset, so no frame started in it");
+    fabric_running = 1'b0;
+  endtask
+
+  // SNAPSHOT BANK READS ACROSS A CORE RESET
+  // With the checks on, every read of STATUS or a counter register is judged
+  // against the copy that the bank held before the reset. A read whose
+  // address phase ends before rst_n falls returns the copy, a later one the
+  // copy or 0, exactly, and every read after a STATUS read that shows
+  // CORE_LIVE at 0 returns 0, until the checks are turned off ahead of the
+  // next snapshot. Bit 2 of STATUS is judged in the same way.
+  logic [31:0] bank_old [64];          // word 0 STATUS, then HOLES and FILLS
+  logic        bank_checking = 1'b0;
+  logic        bank_streaming = 1'b0;
+  logic        bank_running = 1'b0;
+  logic        bank_reset_seen = 1'b0; // rst_n fell since the checks began
+  logic        bank_hidden = 1'b0;     // CORE_LIVE has read 0 since then
+  logic        bank_live_back = 1'b0;  // and 1 again after that
+  logic        bank_due = 1'b0;
+  logic        bank_due_reset = 1'b0;
+  logic [11:0] bank_due_address;
+  int          bank_reads [3];         // before the reset, until CORE_LIVE read 0, after it
+  int          bank_old_reads = 0;     // reads between the reset and CORE_LIVE at 0 that kept the copy
+
+  function automatic int bank_slot(input logic [11:0] address);
+    if (address[11:2] == STATUS_ADDRESS[11:2])
+      return 0;
+    if (address[11:8] == 4'h1 && address[7:2] < 6'd16)
+      return 1 + int'(address[7:2]);
+    return -1;
+  endfunction
+
+  always @(negedge rst_n)
+    if (bank_checking)
+      bank_reset_seen = 1'b1;
+
+  always @(posedge hclk) begin : bank_monitor
+    logic [31:0] seen;
+    logic [31:0] old_value;
+    int phase;
+
+    // data phase of a read
+    if (bank_due && bank_checking) begin
+      seen = ahb_hrdata;
+      old_value = bank_old[bank_slot(bank_due_address)];
+      if (bank_slot(bank_due_address) == 0) begin
+        seen = {29'd0, ahb_hrdata[2], 2'd0};
+        old_value = {29'd0, old_value[2], 2'd0};
+      end
+      phase = bank_hidden ? 2 : bank_due_reset ? 1 : 0;
+      bank_reads[phase]++;
+      if ($isunknown(seen)
+          || (phase == 0 && seen !== old_value)
+          || (phase == 1 && seen !== old_value && seen !== 32'h0)
+          || (phase == 2 && seen !== 32'h0))
+        fail($sformatf("read of %h returned %h, expected %s (copy %h), %s", bank_due_address, ahb_hrdata,
+                       phase == 0 ? "the copy" : phase == 1 ? "the copy or 0" : "0", old_value,
+                       phase == 0 ? "before the core reset" : phase == 1 ? "before CORE_LIVE read 0"
+                                                                        : "after CORE_LIVE read 0"));
+      if (phase == 1 && seen === old_value && old_value !== 32'h0)
+        bank_old_reads++;
+      if (bank_slot(bank_due_address) == 0 && bank_reset_seen) begin
+        if (ahb_hrdata[3] === 1'b0)
+          bank_hidden = 1'b1;
+        else if (ahb_hrdata[3] === 1'b1 && bank_hidden)
+          bank_live_back = 1'b1;
+      end
+    end
+
+    // address phase ending at this edge
+    bank_due = hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1
+               && ahb_hwrite === 1'b0 && bank_slot(ahb_haddr) >= 0;
+    bank_due_address = ahb_haddr;
+    bank_due_reset = bank_reset_seen;
+  end
+
+  // STATUS and the counter registers in turn, one read in every hclk cycle,
+  // with STATUS every other read
+  task automatic bank_stream();
+    int step;
+    step = 0;
+    @(posedge hclk);
+    while (bank_streaming) begin
+      if (step % 2 == 0)
+        ahb_address(STATUS_ADDRESS, 1'b0);
+      else
+        ahb_address(12'h100 + 12'(4 * ((step / 2) % 16)), 1'b0);
+      step++;
+      @(posedge hclk);
+    end
+    ahb_idle();
+    @(posedge hclk);
+    bank_running = 1'b0;
+  endtask
+
+  task automatic bank_checks(input logic on);
+    if (on) begin
+      bank_reset_seen = 1'b0;
+      bank_hidden = 1'b0;
+      bank_live_back = 1'b0;
+      bank_reads = '{0, 0, 0};
+      bank_old_reads = 0;
+      bank_checking = 1'b1;
+      return;
+    end
+    bank_checking = 1'b0;
+    if (!bank_reset_seen || !bank_hidden || !bank_live_back)
+      fail($sformatf("bank reads ended with rst_n fallen %b, CORE_LIVE read 0 %b and 1 again %b",
+                     bank_reset_seen, bank_hidden, bank_live_back));
+    if (bank_reads[0] == 0 || bank_reads[2] == 0)
+      fail("no bank read before the core reset or after CORE_LIVE read 0");
+    $display("bank reads: %0d before the core reset, %0d until CORE_LIVE read 0 (%0d of them the copy), %0d after",
+             bank_reads[0], bank_reads[1], bank_old_reads, bank_reads[2]);
+  endtask
+
   // CORE LIVE FLAG
   // The bench places the flag's edges by counting clk edges from its own
   // rst_n edges, with the counts of test mode when test_mode is high at the
@@ -550,6 +768,9 @@ module rpe_tb;
   logic    reset_test_mode = 1'b0;    // test_mode at the last rst_n edge
   logic [2:1] reset_reads = 'x;       // bit 3 read at the first two hclk edges after rst_n changed
 
+  int      fall_clk_edges = 0;        // clk edges since rst_n last fell
+  logic    fall_in_test_mode = 1'b0;
+
   always @(rst_n) begin : reset_edges
     reset_changes++;
     reset_change_ns = $realtime;
@@ -557,15 +778,25 @@ module rpe_tb;
     reset_hclk_edges = 0;
     reset_test_mode = test_mode === 1'b1;
     reset_reads = 'x;
+    if (rst_n === 1'b0) begin
+      fall_clk_edges = 0;
+      fall_in_test_mode = reset_test_mode;
+    end
   end
 
   // The power-up reset counts from time 0.
+  // A pulse on rst_n that is over before the flag's fall still makes it fall
+  // at that edge, counted from the fall.
   always @(posedge clk) begin : live_timeline
+    logic pulse_fall;
     reset_clk_edges++;
-    if ((rst_n === 1'b0 && reset_clk_edges == live_edge_count(1'b0, reset_test_mode))
+    fall_clk_edges++;
+    pulse_fall = rst_n === 1'b1 && reset_clk_edges < fall_clk_edges
+                 && fall_clk_edges == live_edge_count(1'b0, fall_in_test_mode);
+    if ((rst_n === 1'b0 && reset_clk_edges == live_edge_count(1'b0, reset_test_mode)) || pulse_fall
         || (rst_n === 1'b1 && reset_clk_edges == live_edge_count(1'b1, reset_test_mode))) begin
       live_before = live_flag;
-      live_flag = rst_n;
+      live_flag = rst_n && !pulse_fall;
       live_changes++;
       live_change_ns = $realtime;
       live_edges = 0;
@@ -884,8 +1115,18 @@ module rpe_tb;
   // The next case starts from the bench's defaults with the design as the
   // first case left it.
   task automatic next_case();
-    test_name = next_name;
-    next_name = "";
+    int comma;
+    comma = -1;
+    for (int i = next_name.len() - 1; i >= 0; i--)
+      if (next_name[i] == ",")
+        comma = i;
+    if (comma < 0) begin
+      test_name = next_name;
+      next_name = "";
+    end else begin
+      test_name = next_name.substr(0, comma - 1);
+      next_name = next_name.substr(comma + 1, next_name.len() - 1);
+    end
     source_limit = 0;
     source_taken = 0;
     source_percent = 100;
@@ -1119,6 +1360,61 @@ module rpe_tb;
         OP_SNAPSHOT_LABEL:
           $display("snapshot case %0d at %0.3f ns, parity %0s, error clear %0d", value[7:0], $realtime,
                    value[10] ? "open" : value[8] ? "odd" : "even", value[9]);
+
+        OP_CORE_PULSE: begin
+          ahb_aligned = 1'b0;
+          $display("core reset pulse: %0d of %0d beats out before it", beat_index - segment_start,
+                   segment_end - segment_start);
+          segment_start = value;
+          segment_end = int'(argument);
+          beat_index = value;
+          operation = operations[index++];
+          core_pulse(int'(operation[39:32]), operation[40], int'(operation[31:0]));
+        end
+
+        OP_SNAPSHOT_PAIR: begin
+          snapshot_pair(value[7:0], value[15:8], int'(argument));
+          ahb_poll(1, "snapshot");
+        end
+
+        OP_WRITE_FABRIC_RESET: begin
+          // the forked reset reads its operands after the loop has moved on
+          fabric_address = argument[11:0];
+          fabric_data = value;
+          operation = operations[index++];
+          fabric_delay = int'(operation[55:32]);
+          fabric_cycles = int'(operation[31:0]);
+          snapshot_after_fabric = 1'b0;
+          fabric_running = 1'b1;
+          ahb_aligned = 1'b0;
+          fork
+            write_fabric_reset();
+          join_none
+        end
+
+        OP_FABRIC_JOIN: begin
+          wait (!fabric_running);
+          ahb_aligned = 1'b0;
+        end
+
+        OP_BANK_VALUE:
+          bank_old[bank_slot(argument[11:0])] = value;
+
+        OP_BANK_STREAM: begin
+          if (value[0]) begin
+            bank_checks(1'b1);
+            bank_streaming = 1'b1;
+            bank_running = 1'b1;
+            fork
+              bank_stream();
+            join_none
+          end else begin
+            bank_streaming = 1'b0;
+            wait (!bank_running);
+            ahb_aligned = 1'b0;
+            bank_checks(1'b0);
+          end
+        end
 
         // lead of the flag's edge on the next hclk edge, in ps
         OP_LIVE_LEAD: begin
