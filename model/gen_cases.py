@@ -377,16 +377,15 @@ class Case:
         self.release_cycles = 0
         self.release_actions = 0
 
-    def core_pulse(self, words, offer_edge=None, narrow=False):
-        # rst_n low across one clk edge, with the frame's first word offered
-        # from offer_edge on, so that no edge before the one that resets the
-        # top's registers can take it
-        if offer_edge is None:
-            offer_edge = 1 if self.test_mode else 2
+    def core_pulse(self, words, narrow=False):
+        # rst_n low across one clk edge, with the first word offered from
+        # just after the fall and the rest from edge 3. The first must start
+        # no frame: a word taken before the reset acts is lost, and one taken
+        # after it is discarded.
         if self.pushed != self.limit or self.waited_beats != len(self.engine.beats):
             raise ScheduleError(f"{self.name}: core reset pulse with traffic in flight")
-        if not words or not m.flag(words[0], m.FRAME_START):
-            raise ScheduleError(f"{self.name}: the word offered across the pulse must start a frame")
+        if len(words) < 2 or m.flag(words[0], m.FRAME_START) or not m.flag(words[1], m.FRAME_START):
+            raise ScheduleError(f"{self.name}: the pulse needs a word without frame start, then a frame start")
         if self.registers.core_live is not True:
             raise ScheduleError(f"{self.name}: core reset pulse while the live flag may be changing")
         self._core_reset()
@@ -399,7 +398,7 @@ class Case:
         self.waited_beats = self.reset_start
         self.segments.append((len(self.operations), self.reset_start))
         self._op(CORE_PULSE, 0, self.reset_start)
-        self._op(EXPECT, offer_edge | int(narrow) << 8, self.limit)
+        self._op(EXPECT, int(narrow), self.limit)
         # the flag falls and rises again within the pulse's own count
         self.live_target = True
         self.live_wait = m.live_edge_count(False, self.test_mode) + m.live_settle_cycles(True, self.test_mode)
@@ -1353,23 +1352,23 @@ def run_snapshot_merge(case):
 
 
 def run_core_pulse(case):
-    # rst_n low across one clk edge, with a frame start offered from the
-    # edge after which the top's own reset could take it, wide and narrow,
-    # and in test mode, where rst_n skips its synchronizer. CORE_LIVE is
-    # judged at every read across each pulse.
+    # rst_n low across one clk edge, wide and narrow, and in test mode, where
+    # rst_n skips its synchronizer. A word without flags is offered from the
+    # fall, so that the edge before the reset acts can take it, and the frame
+    # start behind it from edge 3 on, through the reset and the bank clear.
+    # CORE_LIVE is judged at every read across each pulse.
     rng = case.rng
     case.idle(m.live_settle_cycles(True))
     case.live_checks()
     case.program(ODD)
-    pulses = [(2, False, False), (3, True, False), (1, False, True), (2, True, False)]
-    for offer_edge, narrow, test_mode in pulses:
+    for narrow, test_mode in [(False, False), (True, False), (False, True), (True, True)]:
         clean_frame(case, rng)
         if test_mode:
             case.test_pins(test_mode=True)
         case.status_stream(True)
         case.idle(rng.randint(2, 9))
-        words = frame_words([layered_tile(rng)], rng)
-        case.core_pulse(words, offer_edge, narrow)
+        stray = frame_words([layered_tile(rng)], rng, start=False)[rng.randint(1, 254)]
+        case.core_pulse([stray] + frame_words([layered_tile(rng)], rng), narrow)
         case.idle(m.live_edge_count(False, test_mode) + m.live_settle_cycles(True, test_mode)
                   + rng.randint(0, 12))
         case.status_stream(False)

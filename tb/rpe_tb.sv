@@ -562,11 +562,13 @@ module rpe_tb;
   endtask
 
   // SHORT CORE RESET
-  // rst_n is low across exactly one clk edge (edge 1). The next source words
-  // are first offered just after edge offer_edge, so that the first edge
-  // that can take them is the one after it. A narrow pulse falls late in
-  // the cycle before edge 1 and rises just after it.
-  task automatic core_pulse(input int offer_edge, input logic narrow, input int limit);
+  // rst_n is low across exactly one clk edge (edge 1). The next source word
+  // is offered from just after the fall, so that edge 2 can take it, and
+  // the words behind it from just after edge 2, so that edge 4, at which the
+  // top's registers reset, is the first to find one offered with the input
+  // buffer not full. A narrow pulse falls late in the cycle before edge 1
+  // and rises just after it.
+  task automatic core_pulse(input logic narrow, input int limit);
     @(posedge clk);
     if (src_ready !== 1'b1)
       fail("src_ready low ahead of the core reset pulse, so the pulse shows nothing");
@@ -575,20 +577,16 @@ module rpe_tb;
     else
       #0.29;
     rst_n = 1'b0;
-    if (offer_edge <= 1)
-      source_limit = limit;
+    source_limit++;
     @(posedge clk);
     if (narrow)
       #0.10;
     else
       #0.29;
     rst_n = 1'b1;
-    if (offer_edge > 2) begin
-      repeat (offer_edge - 2) @(posedge clk);
-      #0.3;
-    end
-    if (offer_edge >= 2)
-      source_limit = limit;
+    @(posedge clk);
+    #0.3;
+    source_limit = limit;
   endtask
 
   // FABRIC RESET AFTER A WRITE
@@ -1369,7 +1367,7 @@ module rpe_tb;
           segment_end = int'(argument);
           beat_index = value;
           operation = operations[index++];
-          core_pulse(int'(operation[39:32]), operation[40], int'(operation[31:0]));
+          core_pulse(operation[32], int'(operation[31:0]));
         end
 
         OP_SNAPSHOT_PAIR: begin
