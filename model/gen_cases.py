@@ -73,6 +73,7 @@ FABRIC_SEND_MARGIN = 200
 
 # STREAM ACTIONS
 # fields of the argument of a STREAM_ACTION operation
+ACTION_AFTER_LIVE = 1 << 20
 ACTION_WRITE = 1 << 19
 ACTION_CORE_RESET = 1 << 18
 ACTION_PENDING_AFTER = 1 << 17
@@ -526,12 +527,22 @@ class Case:
     def snapshot_checks(self):
         self._op(SNAPSHOT_CHECK, 0, 1)
 
-    def stream_action(self, write=False, clear=False, core_reset=False, fabric_delay=None, fabric_edges=1):
+    def stream_action(self, write=False, clear=False, core_reset=False, fabric_delay=None, fabric_edges=1,
+                      after_live=False):
         if not self.streaming:
             raise ScheduleError(f"{self.name}: stream action without a STATUS stream")
         argument = 0
         core = self.snapshots.core
-        if write:
+        if after_live:
+            # the write waits for the first read of CORE_LIVE at 1, so it
+            # follows a lost request that goes out again then
+            if not write or core != m.WAKING or fabric_delay is not None \
+                    or self.release_cycles >= m.LIVE_RISE_EDGE - 1:
+                raise ScheduleError(f"{self.name}: write after CORE_LIVE needs the flag still low after a core reset")
+            argument |= ACTION_AFTER_LIVE | ACTION_WRITE
+            self._snapshots_live()
+            self.snapshots.write(clear)
+        elif write:
             argument |= ACTION_WRITE
             if core == m.WAKING:
                 # the write's data phase must end before the live flag can rise
@@ -1348,6 +1359,23 @@ def run_snapshot_merge(case):
             raise ScheduleError(f"{case.name}: the pair's copy lost the error bit")
         case.snapshot()
     case.snapshot(clear=True)
+
+    # A write made while a request lost in a core reset goes out again. The
+    # copy holds the cleared counters whether the write merges or not, so
+    # this part adds cover, not a check that tells the two apart.
+    for clear in (False, True):
+        row_start_frame(case, rng)
+        case.status_stream(True)
+        case.idle(rng.randint(2, 9))
+        case.stream_action(write=True, core_reset=True)
+        case.idle(m.live_settle_cycles(False) + rng.randint(0, 12))
+        case.core_reset_release()
+        case.stream_action(write=True, clear=clear, after_live=True)
+        case.idle(snapshot_bound_cycles() + rng.randint(0, 12))
+        case.status_stream(False)
+        case.poll_config()
+        case.snapshot_registers()
+    row_start_frame(case, rng)
     case.snapshot()
 
 

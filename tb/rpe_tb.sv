@@ -503,6 +503,10 @@ module rpe_tb;
   // both, which it makes between its reads in an exact order of hclk cycles.
   // STATUS is read in the data phase of the write. rst_n can fall in that
   // data phase, so that the request sent at its end finds the core in reset.
+  // The write can also wait for the first read that shows CORE_LIVE at 1,
+  // and then follow a request that was lost in a core reset and is being
+  // sent again.
+  localparam int ACTION_AFTER_LIVE   = 20;
   localparam int ACTION_WRITE        = 19;
   localparam int ACTION_CORE_RESET   = 18;
   localparam int ACTION_PENDING      = 17;   // a snapshot stays pending after the fabric reset
@@ -513,6 +517,16 @@ module rpe_tb;
   logic [31:0] stream_data;
 
   task automatic stream_action();
+    if (stream_argument[ACTION_AFTER_LIVE]) begin
+      for (int i = 0; ahb_hrdata[3] !== 1'b1; i++) begin
+        if (i == POLL_LIMIT) begin
+          fail($sformatf("CORE_LIVE not read as 1 in %0d STATUS reads", POLL_LIMIT));
+          break;
+        end
+        ahb_address(STATUS_ADDRESS, 1'b0);
+        @(posedge hclk);
+      end
+    end
     if (stream_argument[ACTION_WRITE]) begin
       ahb_address(SNAPSHOT_ADDRESS, 1'b1);
       @(posedge hclk);
@@ -902,8 +916,9 @@ module rpe_tb;
   // alone. It reads 0 with no snapshot pending and 1 from a write to
   // SNAPSHOT until its first read at 0, which must show CORE_LIVE at 1. A
   // snapshot pending at the first read of CORE_LIVE at 1 after one at 0
-  // reads 0 by the read ending at the eighth hclk edge after that one. A
-  // fabric reset leaves a snapshot pending only where the schedule says so.
+  // reads 0 by the read ending at the eighth hclk edge after that one, also
+  // when it is written again without the error clear. A fabric reset leaves
+  // a snapshot pending only where the schedule says so.
   localparam int SNAPSHOT_BOUND_EDGES = 8;
 
   logic   snapshot_checking = 1'b0;
@@ -979,10 +994,13 @@ module rpe_tb;
       snapshot_write_due = 1'b0;
       snapshot_read_due = 1'b0;
     end else begin
-      // a write to SNAPSHOT counts from the end of its data phase
+      // A write to SNAPSHOT counts from the end of its data phase. One
+      // without the error clear merges with a snapshot pending, which keeps
+      // its bound, and one with it may be taken as a later snapshot.
       if (snapshot_write_due && ahb_hwdata[0] === 1'b1) begin
+        if (!snapshot_expected || ahb_hwdata[1] !== 1'b0)
+          snapshot_bound = -1;
         snapshot_expected = 1'b1;
-        snapshot_bound = -1;
       end
       snapshot_write_due = ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1
                            && ahb_hwrite === 1'b1 && ahb_haddr[11:2] === SNAPSHOT_ADDRESS[11:2];
