@@ -170,6 +170,18 @@ fails = "bench"
 # core reset clears trips the bank assertions in rpe_top; a read mux with no gate is a fault
 # of the crossing's structure, judged on the synthesized netlist as above.
 [[fault]]
+patch = "tests/cases/faults/snapshot_merge_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ready_reset_copy_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/config_request_withdrawn.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/faults/bank_core_reset.patch"
 fails = "bench"
 
