@@ -108,6 +108,7 @@ class Case:
         self.release_actions = 0            # bus actions since then
         self.fabric_running = False         # a fabric reset runs beside the schedule
         self.fabric_clk_left = 0            # clk cycles of it left, at least
+        self.counter_reads = []             # hole and fill counts that the bench reads
         self._segment(0)
         # the bench releases rst_n just before the first operation
         self._live_edge(True)
@@ -182,20 +183,34 @@ class Case:
         self._push_to(count)
         self._op(STALL_SOURCE, 0, count)
 
-    def repeat_frames(self, words, copies):
+    def repeat_frames(self, words, copies, stops=()):
         # The block is written once and offered copies times. It must start
         # and end between frames, so that every copy renders the same beats.
+        # The source is held and a snapshot taken after each stop, a count
+        # of words into the repeated source that falls between frames.
         if self.pushed != self.limit or self.engine.frame_open or self.engine.tile is not None:
             raise ScheduleError(f"{self.name}: repeated block not between frames")
         source_start = len(self.source)
         beat_start = len(self.engine.beats)
+        stops = sorted(set(stops))
+        if stops and not 0 < stops[0] <= stops[-1] < copies * len(words):
+            raise ScheduleError(f"{self.name}: snapshot stop outside the repeated block")
         self.source.extend(words)
         self._op(REPEAT_SOURCE, len(words), source_start)
         beats_operation = len(self.operations)
         self._op(REPEAT_BEATS, 0, beat_start)
         for copy in range(copies):
-            for word in words:
+            for index, word in enumerate(words):
                 self.engine.push(word)
+                count = copy * len(words) + index + 1
+                if count in stops:
+                    if self.engine.frame_open or self.engine.tile is not None:
+                        raise ScheduleError(f"{self.name}: snapshot stop {count} inside a frame")
+                    self.limit = source_start + count
+                    self._op(SEND, 0, self.limit)
+                    self._op(WAIT_SOURCE, 0, self.limit)
+                    self.pushed = self.limit
+                    self.snapshot()
             if self.engine.frame_open or self.engine.tile is not None:
                 raise ScheduleError(f"{self.name}: repeated block ends inside a frame")
             if copy == 0:
@@ -205,10 +220,10 @@ class Case:
                 first = self.engine.beats[beat_start:beat_start + length]
                 if self.engine.beats[beat_start + copy * length:] != first:
                     raise ScheduleError(f"{self.name}: copies of a repeated block differ")
-            self.limit += len(words)
+            self.limit = source_start + (copy + 1) * len(words)
             self._op(SEND, 0, self.limit)
             self._op(WAIT_SOURCE, 0, self.limit)
-        self.pushed = self.limit
+            self.pushed = self.limit
         self.repeat_beats = beat_start + length
 
     def source_rate(self, percent):
@@ -317,6 +332,7 @@ class Case:
         self.poll_config()
 
     def _counter_reads(self, holes, fills, error):
+        self.counter_reads.append(list(holes) + list(fills))
         for view in range(m.VIEWS):
             self.read(m.holes_address(view), holes[view])
             self.read(m.fills_address(view), fills[view])
