@@ -964,14 +964,18 @@ def run_padded(case):
     case.snapshot()
 
 
-def crack_tile():
+def crack_tile(gap=None):
     # Rows 1 and 2 gather every three columns onto the middle one and rows
     # 0 and 3 onto a few columns, so that almost every position is filled.
+    # Row 1 can gather the three columns of gap onto the group to their
+    # left, which leaves them as holes in row 0.
     depths = []
     for row in range(m.ROWS):
         for column in range(m.COLUMNS):
             if row in (1, 2):
                 target = column if column == m.COLUMNS - 1 else 3 * (column // 3) + 1
+                if row == 1 and gap is not None and column // 3 == gap // 3:
+                    target -= 3
             else:
                 target = 63 if column < 127 else 190
             shift = max(-63, min(63, target - column))
@@ -979,22 +983,44 @@ def crack_tile():
     return depths
 
 
+# low bits of every counter that must read 1 in some snapshot of the counters run
+COUNTER_BITS = 17
+
+
 def run_counters(case):
     # Every hole and fill counter passes 2^16. A one-pixel frame is padded to
-    # a tile of holes, and a crack tile is nearly all fills.
+    # a tile of holes, and a crack tile is nearly all fills. The first crack
+    # tile leaves three holes, because the other frames add holes in fours
+    # and bits 0 and 1 of the hole counts would never be set.
     case.program(UNIT_ALL)
     rng = case.rng
     block = []
+    frame_ends = []
     for frame in range(11):
         if frame % 2 == 0:
-            block += frame_words([crack_tile()], rng)
+            block += frame_words([crack_tile(120 if frame == 0 else None)], rng)
         else:
             block += truncate_frame(frame_words([flat_tile(UNIT_ALL.zero_plane)], rng), 1)
-    case.repeat_frames(block, 13)
+        frame_ends.append(len(block))
+
+    # snapshots after the third frame of the first copy and the eighth of the last
+    copies = 13
+    stops = [frame_ends[2], (copies - 1) * len(block) + frame_ends[7]]
+    case.repeat_frames(block, copies, stops)
     case.snapshot()
     holes, fills, _ = case.engine.snapshot()
     if min(holes + fills) < 1 << 16:
         raise ScheduleError(f"{case.name}: a counter stays below 2^16")
+
+    seen = [0] * (2 * m.VIEWS)
+    for counts in case.counter_reads:
+        seen = [bits | count for bits, count in zip(seen, counts)]
+    for index, bits in enumerate(seen):
+        missing = [bit for bit in range(COUNTER_BITS) if not bits >> bit & 1]
+        if missing:
+            kind = "hole" if index < m.VIEWS else "fill"
+            raise ScheduleError(f"{case.name}: bit {missing[0]} of the {kind} counter of view "
+                                f"{index % m.VIEWS} never reads 1")
 
 
 def run_test_pins(case, test_mode, scan_en):
