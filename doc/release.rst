@@ -1,6 +1,45 @@
 Gouda-RPE release notes
 =======================
 
+Release 2.2
+-----------
+
+Release 2.2 mends four functional defects of release 2.1 at the top's reset
+and clock-domain boundaries, and changes nothing else in the function. A
+second ``SNAPSHOT`` write made while the first request was in flight made a
+second copy after the first one's clear, so the error bit was never
+reported. After ``rst_n`` low across a single ``clk`` edge, ``src_ready``
+was high in the cycle that ends at the reset of the top's registers, so the
+word taken there was lost with its frame. A fabric reset withdrew a
+configuration request that the core may have seen and loaded the transfer
+word with the reset values, so a frame whose configuration went out inside
+the reset rendered with them, and the core copy could be taken while it
+changed. A core reset cleared the snapshot registers while the bus read
+them through an ungated multiplexer (*Gouda-RPE design review*, rows 87
+to 90).
+
+Each mend acts at its cause wherever it occurs. The bench has a case for
+each defect that fails on release 2.1's RTL, the snapshot registers carry
+two assertions, and five planted faults put the release 2.1 lines back.
+The crossing reasons of the configuration word, the error clear and the
+snapshot registers hold under either reset alone, and the last is judged
+as a qualified crossing. The specification and the interface close ten
+gaps and correct two false statements.
+
+The partition is release 2.1's, byte for byte. The top is synthesized and
+laid out again from the mended RTL with release 2.1's scripts, once for
+both grades (run record r33).
+
+At 1.188 GHz both levels give SIGNOFF PASS with the release bars, and the
+1.30 GHz configurations are SIGNOFF OPEN on the same two rows as release
+2.1's, with the top's setup at +47.6 ps against +44.3 ps. Every own check
+passes at both clocks but the crosstalk check. Hold with its terms at FF in
+shift mode reads -0.7 ps at the top from ``out_ready`` into the output
+stage's valid register (-0.1 ps flat), where release 2.1 kept +3.8 ps, and
+the same path bounds setup at 1.30 GHz, so no delay on it closes both; the
+fix needs the output stage's logic placed beside its registers and is left
+open (run record r33). Release 2.1 stays buildable from commit 3ecb3fb.
+
 Release 2.1
 -----------
 
@@ -25,7 +64,7 @@ below 2 ps, and the top's setup with the terms at SS went from -5.5 to
 +8.0 ps (run record r31, *Gouda-RPE design review*, row 86). Every own
 check passes at both clocks.
 
-The locked bench runs clk at 841.7 ps only, so sign-off cannot run the
+The bench runs clk at 841.7 ps only, so sign-off cannot run the
 workload at the grade, and the grade's ``power`` and ``ir`` items stay in
 ``tb/pending``; ``checks/grade_power`` bounds both from the 1.188 GHz
 sign-off of the same layout. The 1.30 GHz configurations are therefore

@@ -751,6 +751,17 @@ The worst listed net is the spine trunk ``_09881_`` at both grades, at
 (32.2%, 30.5% and 28.3% of the supply); the partition's worst is the test
 net ``net396`` at 54.1%, 49.1% and 44.4%.
 
+Release 2.2 keeps the partition and lays the top out again from the mended
+RTL (run record r33). Setup with the terms at SS reads +78.9 ps at the top
+and +88.2 ps flat at 841.7 ps, and +3.1 and +11.2 ps at 769.2 ps; the
+partition's figures are release 2.1's. Hold with the terms fails at FF in
+shift mode at both grades: -0.7 ps at the top and -0.1 ps flat and
+stitched, from ``out_ready`` into ``u_output.valid_q``, which keeps +0.5 ps
+in func mode. The gate before that register drives a 60 um wire, and the
+terms hasten it by 12 ps at FF. The worst listed net is the test net
+``net1275`` in a channel, at 78.2%, 72.0% and 66.6% of the margin at SS, TT
+and FF (28.9%, 26.7% and 24.3% of the supply).
+
 Spacing of the ruled nets
 -------------------------
 

@@ -681,3 +681,25 @@ folder under the run's name.
      - 0
      - 17,046
      - 190.51 x 414.72 die
+   * - r33_release_2_2
+     - 94ef4a2
+     - rpe_part, release 2.1's layout byte for byte, both grades
+     - sign-off: SIGNOFF PASS at 841.7 ps with --release, SIGNOFF OPEN at 769.2 ps (power, ir)
+     - +108.2 at 841.7 ps, +79.2 at 769.2 ps
+     - 0
+     - +9.0
+     -
+     - 0
+     - 18,162
+     - 82.08 x 198.72 die
+   * - r33_release_2_2
+     - 94ef4a2
+     - rpe_top laid out again from the mended RTL, both grades
+     - sign-off: SIGNOFF PASS at 841.7 ps with --release, SIGNOFF OPEN at 769.2 ps (power, ir, levels); the crosstalk check fails on hold with its terms in shift mode at FF (-0.7 ps)
+     - +120.1 at 841.7 ps, +47.6 at 769.2 ps (+78.9 and +3.1 with the crosstalk terms)
+     - 0
+     - +10.3
+     -
+     - 0
+     - 16,884
+     - 190.51 x 414.72 die
