@@ -204,8 +204,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash | $(TOP_BUILD)/global_route.odb
 
 # The ECO stage repairs what the routed database still misses with extracted parasitics,
 # hold first, then takes excess hold buffers off setup-critical paths, then repairs setup,
-# then hold at FF once more. It leaves a database whose slacks
-# meet its margins unchanged.
+# then hold at FF once more. Two last passes move the output stage's control gates beside
+# their registers and mend those registers' hold. It leaves a database whose slacks meet
+# its margins, with no control gate to move, unchanged.
 TOP_ECO_SCRIPT := flow/rpe_top/eco.tcl
 TOP_ECO_HOOKS := $(TOP_ECO_SCRIPT) flow/scripts/markers.tcl flow/rpe_top/spine_nets.tcl
 
@@ -220,14 +221,16 @@ top_eco = $(call top_flow,run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NA
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash | $(TOP_BUILD)/route.odb
 	$(call stage_start,$(TOP_BUILD)/eco)
 	rm -f $@.new $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/eco_slow_hold.odb $(TOP_BUILD)/eco_trim.odb \
-		$(TOP_BUILD)/eco_setup.odb
+		$(TOP_BUILD)/eco_setup.odb $(TOP_BUILD)/eco_final_hold.odb $(TOP_BUILD)/eco_control.odb
 	$(call top_eco,hold,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/eco_hold.odb)
 	$(call top_eco,slow_hold,$(TOP_BUILD)/eco_hold.odb,$(TOP_BUILD)/eco_slow_hold.odb)
 	$(call top_eco,trim,$(TOP_BUILD)/eco_slow_hold.odb,$(TOP_BUILD)/eco_trim.odb)
 	$(call top_eco,setup,$(TOP_BUILD)/eco_trim.odb,$(TOP_BUILD)/eco_setup.odb)
-	$(call top_eco,final_hold,$(TOP_BUILD)/eco_setup.odb,$@.new)
+	$(call top_eco,final_hold,$(TOP_BUILD)/eco_setup.odb,$(TOP_BUILD)/eco_final_hold.odb)
+	$(call top_eco,control,$(TOP_BUILD)/eco_final_hold.odb,$(TOP_BUILD)/eco_control.odb)
+	$(call top_eco,control_hold,$(TOP_BUILD)/eco_control.odb,$@.new)
 	cat $(addprefix $(TOP_REPORTS)/eco_,hold_report.txt slow_hold_report.txt trim_report.txt setup_report.txt \
-		final_hold_report.txt) > $(TOP_BUILD)/eco_report.txt
+		final_hold_report.txt control_report.txt control_hold_report.txt) > $(TOP_BUILD)/eco_report.txt
 	mv $@.new $@
 	$(call stage_end,$(TOP_BUILD)/eco)
 	cat $(TOP_BUILD)/eco_report.txt

@@ -53,6 +53,8 @@ export POST_TAPCELL_TCL = $(TOP_FLOW)/center.tcl
 # that distance inside 349 ps, failed. Here the two families come out about even.
 export OUTPUT_CELLS = u_output.*
 export OUTPUT_ROW_Y = 64.8
+# The control registers, whose next-state gates the routed repair moves beside them.
+export OUTPUT_CONTROL_CELLS = u_output.valid_q* u_output.skid_valid_q*
 
 # POWER GRID
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -156,6 +158,10 @@ export ECO_HOLD_MARGIN = 5
 # one of them 51 ps at SS on the top's worst path with crosstalk, from src_valid, where
 # the crosstalk check then read 45 ps of hold with the terms at FF.
 export ECO_FINAL_HOLD_MARGIN = 2
+# The control hold pass repairs the output stage's control registers with this hold
+# uncertainty (ps) in place of the clocks' 8 ps, for what the crosstalk check on sign-off's
+# extraction and in shift mode may read below this stage's own reading.
+export ECO_CONTROL_HOLD_UNCERTAINTY = 16
 # The trim pass takes hold buffers off paths under ECO_TRIM_SETUP of setup at SS where
 # hold at FF keeps ECO_TRIM_HOLD after twice the buffer's delay (ps).
 export ECO_TRIM_SETUP = 30

@@ -7,9 +7,12 @@
 # the repairs before routing left on setup-critical paths and that hold at FF no longer
 # needs (see HOLD BUFFER TRIM), and the setup pass mends what the remaining hold buffers
 # cost. Its resizing took up to 5 ps of hold at FF from the scan hops between the output
-# stage's registers, so a last hold pass at FF follows it, at a margin of its own.
+# stage's registers, so a last hold pass at FF follows it, at a margin of its own. The
+# control pass and the control hold pass, both at FF, then place the output stage's
+# control gates beside their registers and mend those registers' hold (see OUTPUT STAGE
+# CONTROL).
 set pass $::env(ECO_PASS)
-set fast [expr {$pass in {hold trim final_hold}}]
+set fast [expr {$pass in {hold trim final_hold control control_hold}}]
 set libraries [expr {$fast ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
 foreach library $libraries {
     read_liberty $library
@@ -57,10 +60,10 @@ lassign [extracted_slack] setup hold
 set report [open $::env(REPORTS_DIR)/eco_${pass}_report.txt w]
 puts $report [slack_line before $setup $hold]
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin [expr {$pass eq "final_hold" ? $::env(ECO_FINAL_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+set hold_margin [expr {$pass in {final_hold control_hold} ? $::env(ECO_FINAL_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 set block [ord::get_db_block]
 set setup_due [expr {$pass eq "setup" && $setup < $setup_margin}]
-set hold_due [expr {$pass in {hold slow_hold final_hold} && $hold < $hold_margin}]
+set hold_due [expr {$pass in {hold slow_hold final_hold control_hold} && $hold < $hold_margin}]
 
 # NOISE DRIVERS
 # A listed net is held at its rail by its driver while its neighbours switch, so its
@@ -196,6 +199,222 @@ proc trim_hold_buffers {listed} {
     }
 }
 
+# OUTPUT STAGE CONTROL
+# The output stage's two control registers take out_ready through their next-state
+# gates. Placed halfway between the port and the registers, the valid register's gate,
+# an OA21x2, drove a 60 um wire into its D pin: at SS that stage took 100 ps of the
+# port's 349 ps at 1.30 GHz, and at FF the crosstalk terms hastened it by 12 ps, which
+# left hold with the terms under zero (run record r33). After the repairs, the control
+# pass moves every gate on out_ready's paths whose loads are all these registers, or
+# gates so moved, to its loads, so that the long wire is left to the strong gate that
+# also feeds the enable trees, and the control hold pass mends what the shorter wires
+# take from their hold. The passes come last, so that the data registers' port paths,
+# whose setup and hold windows are a few ps wide at 1.30 GHz, keep the repairs before.
+set ::moved {}
+proc port_cone {ports} {
+    set block [ord::get_db_block]
+    set cone [dict create]
+    set pending {}
+    foreach port $ports {
+        set term [$block findBTerm $port]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[dict exists $cone [$inst getName]] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+            dict set cone [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $cone
+}
+# Only gates through which out_ready reaches the registers move; the gates of their
+# other inputs stay where the placement put them.
+proc control_cones {patterns} {
+    set block [ord::get_db_block]
+    set through [port_cone $::env(OUTPUT_INPUTS)]
+    set targets [dict create]
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set targets [$inst getName] $inst
+            }
+        }
+    }
+    set moving [dict create]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL"} continue
+            set driver ""
+            set loads {}
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] } elseif {[$term isInputSignal]} { lappend loads [$term getInst] }
+            }
+            if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+            set name [$driver getName]
+            if {[dict exists $moving $name] || [dict exists $targets $name] || ![dict exists $through $name]} continue
+            if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ne "PLACED"} continue
+            if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} [[$driver getMaster] getName]]} continue
+            set all 1
+            foreach load $loads {
+                if {![dict exists $targets [$load getName]] && ![dict exists $moving [$load getName]]} { set all 0; break }
+            }
+            if {!$all} continue
+            # Only single-output gates move; the new place is the middle of the loads.
+            set x 0; set y 0
+            foreach load $loads { lassign [$load getLocation] lx ly; incr x $lx; incr y $ly }
+            dict set moving $name [list $driver [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+            set changed 1
+        }
+    }
+    return $moving
+}
+set control_moves {}
+
+
+# The control hold pass mends the control registers on their own branches. Run with the
+# other repairs, it inserted a buffer on the net that out_ready shares with the data
+# registers' enable trees, where it cost their setup, and it slowed the port's shared
+# gates, which cost every port path at SS. The nets and gates from the port up to the
+# nets that reach the control gates are therefore kept as they are in that pass.
+proc shared_trunk {ports cone} {
+    set block [ord::get_db_block]
+    set forward [dict create]
+    set pending {}
+    foreach port $ports {
+        set term [$block findBTerm $port]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+    }
+    # Nets of the ports' combinational fanout, each with the nets that feed its driver.
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $forward [$net getName]]} continue
+        dict set forward [$net getName] $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[dict exists $cone [$inst getName]] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    # A net of that fanout with a load in the control cones, and every net behind it
+    # back to the port, is shared.
+    set shared [dict create]
+    set pending {}
+    dict for {name net} $forward {
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [dict exists $cone [[$term getInst] getName]]} { lappend pending $net; break }
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $shared [$net getName]]} continue
+        dict set shared [$net getName] $net
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            foreach input [[$term getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [dict exists $forward [[$input getNet] getName]]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return [dict values $shared]
+}
+# A gate fed by a shared net stays: moved, it lengthened that net by the 47 um to the
+# registers and took 7 ps of setup at SS from every data register's port path.
+if {$pass eq "control"} {
+    set control_moves [control_cones $::env(OUTPUT_CONTROL_CELLS)]
+    set cone $control_moves
+    foreach pattern $::env(OUTPUT_CONTROL_CELLS) {
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} { dict set cone [$inst getName] $inst }
+        }
+    }
+    set shared [dict create]
+    foreach net [shared_trunk $::env(OUTPUT_INPUTS) $cone] { dict set shared [$net getName] 1 }
+    dict for {name entry} $control_moves {
+        foreach term [[lindex $entry 0] getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $shared [[$term getNet] getName]]} {
+                dict unset control_moves $name
+                break
+            }
+        }
+    }
+    # The hold buffers that the repairs before put on these branches were sized for the
+    # long wire. They are taken out, and the control hold pass puts back what the
+    # registers need.
+    set control_buffers {}
+    dict for {name entry} $control_moves {
+        if {[string match hold* $name] && [regexp {^BUF} [[[lindex $entry 0] getMaster] getName]]} {
+            lappend control_buffers $name
+            dict unset control_moves $name
+        }
+    }
+}
+
+set trunk_nets {}
+set trunk_cells {}
+if {$pass eq "control_hold"} {
+    set cone [control_cones $::env(OUTPUT_CONTROL_CELLS)]
+    foreach pattern $::env(OUTPUT_CONTROL_CELLS) {
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} { dict set cone [$inst getName] $inst }
+        }
+    }
+    foreach net [shared_trunk $::env(OUTPUT_INPUTS) $cone] {
+        lappend trunk_nets [$net getName]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { lappend trunk_cells [[$term getInst] getName] }
+        }
+    }
+    puts $report [format "%-6s output %d shared nets kept from out_ready: %s" $pass [llength $trunk_nets] [join $trunk_nets]]
+    # The control registers' port paths keep setup to spare once their gates stand beside
+    # them, so their hold is repaired with ECO_CONTROL_HOLD_UNCERTAINTY in place of the
+    # clocks' own, which covers what the crosstalk check reads below this stage on them.
+    foreach pattern $::env(OUTPUT_CONTROL_CELLS) {
+        set_clock_uncertainty -hold $::env(ECO_CONTROL_HOLD_UNCERTAINTY) [get_pins $pattern/CLK]
+    }
+    set hold [worst_slack -min]
+    set hold_due [expr {$hold < $hold_margin}]
+    puts $report [slack_line control $setup $hold]
+}
+
+# The control registers' hold is mended with the kit's fastest drive-two buffer at their
+# D pins, one at a time, each read before the next. The general repair put one RVT
+# buffer ahead of both gates, and 20 more on other endpoints, for 9 ps of hold at FF and
+# 33 ps of setup at SS with the crosstalk terms at 1.30 GHz; an SLVT buffer at the D pin
+# gave each register 8 ps for 16 ps (run record r34).
+set ::control_hold_buffer BUFx2_ASAP7_75t_SL
+proc control_hold_buffers {margin} {
+    set count 0
+    foreach pattern $::env(OUTPUT_CONTROL_CELLS) {
+        foreach pin [get_pins $pattern/D] {
+            for {set step 0} {$step < 3} {incr step} {
+                set slack [get_property $pin slack_min]
+                if {$slack >= $margin} break
+                incr count
+                insert_buffer -buffer_cell $::control_hold_buffer -load_pins $pin \
+                    -buffer_name control_hold$count -net_name control_hold_net$count
+                puts $::report [format "%-6s hold   %s at %.1f ps: %s before it" $::pass [get_full_name $pin] $slack $::control_hold_buffer]
+                dict set ::touched [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+}
+
 set weak {}
 if {$pass eq "setup"} {
     set trunk_weak [weak_drivers [spine_trunks] 8]
@@ -230,7 +449,7 @@ if {$pass eq "setup"} {
         $pass [dict size $trunk_weak] [dict size $tree_weak] [dict size $output_weak] $mux_weak]
 }
 
-if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed]} {
+if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dict size $control_moves]} {
     # REPAIR
     # Existing cells are locked, so that legalisation moves only the new and resized ones.
     set kept {}
@@ -245,6 +464,41 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed]} {
     foreach {inst master} $weak {
         replace_cell [$inst getName] $master
     }
+    if {$pass eq "control"} {
+        foreach name $control_buffers {
+            set inst [$block findInst $name]
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] ne $inst} {
+                        dict set ::touched [[$other getInst] getName] 1
+                    }
+                }
+            }
+            remove_buffers $name
+        }
+        puts $report [format "%-6s output %d hold buffers taken off the control branches: %s" $pass [llength $control_buffers] [join $control_buffers]]
+    }
+    # Loads are moved before their drivers are judged, so the drivers' middles are
+    # taken after each move.
+    dict for {name entry} $control_moves {
+        set inst [lindex $entry 0]
+        set x 0; set y 0; set count 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            foreach load [[$term getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [[$load getInst] getLocation] lx ly
+                incr x $lx; incr y $ly; incr count
+            }
+        }
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        dict set ::moved $name 1
+    }
+    if {[dict size $control_moves]} {
+        puts $report [format "%-6s output %d control gates moved to their loads: %s" $pass [dict size $control_moves] [join [dict keys $control_moves]]]
+    }
     if {[llength $trim_listed]} {
         trim_hold_buffers $trim_listed
         puts $report [format "%-6s trim   %d of %d listed hold buffers taken out" $pass [llength $::trimmed] [llength $trim_listed]]
@@ -252,12 +506,22 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed]} {
     if {$setup_due} {
         repair_timing -setup -setup_margin $setup_margin
     }
-    if {$hold_due} {
+    if {$hold_due && $pass eq "control_hold"} {
+        control_hold_buffers $hold_margin
+    } elseif {$hold_due} {
+        if {[llength $trunk_nets]} {
+            set_dont_touch [get_nets $trunk_nets]
+            set_dont_touch [get_cells $trunk_cells]
+        }
         repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+        if {[llength $trunk_nets]} {
+            unset_dont_touch [get_nets $trunk_nets]
+            unset_dont_touch [get_cells $trunk_cells]
+        }
     }
     dict for {name place} $kept {
         set inst [$block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $place 0]} {
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $place 0] && ![dict exists $::moved $name]} {
             $inst setPlacementStatus LOCKED
         }
     }
