@@ -21,8 +21,9 @@ of release 1.3's review that it closes, and what its own work found. Rows
 64 to 74 are release 2.0's respin: the folded sources, the flat extraction,
 the margins fixed at their causes and the smaller findings of release 1.4's
 review. Rows 75 to 86 are release 2.1's speed grade at 1.30 GHz and release
-2.0's review findings, and rows 87 to 90 are the four defects at the
-top's reset and clock-domain boundaries that release 2.2 mends. The plan
+2.0's review findings, rows 87 to 90 are the four defects at the
+top's reset and clock-domain boundaries that release 2.2 mends, and row 91
+is the crosstalk hold miss of release 2.2's first top layout. The plan
 was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
@@ -1003,6 +1004,26 @@ fail from the plan's numbers.
        ``bank_core_reset`` and ``bank_read_ungated``; sign-off
        ``crossings``
      - run record r33
+   * - 91
+     - Release 2.2's first top layout, crosstalk check: hold with the terms
+       at FF in shift mode -0.7 ps from ``out_ready`` into
+       ``u_output.valid_q``. The register's next-state gate, an
+       ``OA21x2``, stood 47 um from it, halfway to the port, and drove a
+       60 um wire into its D pin. At SS that stage took about 100 ps of the
+       port's 349 ps at 1.30 GHz, and at FF the terms hastened it by 12 ps,
+       so no delay on the path closed both.
+     - high
+     - The routed repair stage gains two last passes at FF. The control
+       pass moves the gates on ``out_ready``'s paths whose loads are only
+       the two control registers beside them, leaves the gate fed by the
+       net shared with the data registers' enable trees, and takes out the
+       hold buffers placed for the long wire. The control hold pass puts an
+       SLVT drive-two buffer before each control register's D pin that is
+       short of 2 ps with 16 ps of hold uncertainty. The five passes before
+       are unchanged, so the data registers' port paths keep their
+       repairs.
+     - ``checks/crosstalk`` at every level, mode and corner at both grades
+     - run record r34
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section

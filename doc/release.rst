@@ -27,18 +27,23 @@ as a qualified crossing. The specification and the interface close ten
 gaps and correct two false statements.
 
 The partition is release 2.1's, byte for byte. The top is synthesized and
-laid out again from the mended RTL with release 2.1's scripts, once for
-both grades (run record r33).
+laid out again from the mended RTL, once for both grades (run records r33
+and r34).
 
 At 1.188 GHz both levels give SIGNOFF PASS with the release bars, and the
 1.30 GHz configurations are SIGNOFF OPEN on the same two rows as release
-2.1's, with the top's setup at +47.6 ps against +44.3 ps. Every own check
-passes at both clocks but the crosstalk check. Hold with its terms at FF in
-shift mode reads -0.7 ps at the top from ``out_ready`` into the output
-stage's valid register (-0.1 ps flat), where release 2.1 kept +3.8 ps, and
-the same path bounds setup at 1.30 GHz, so no delay on it closes both; the
-fix needs the output stage's logic placed beside its registers and is left
-open (run record r33). Release 2.1 stays buildable from commit 3ecb3fb.
+2.1's, with the top's setup at +48.6 ps against +44.3 ps. Every own check
+passes at both clocks but the crosstalk check. The top's routed repair
+ends with two passes that place the output stage's control gates beside
+their registers and mend those registers' hold with SLVT buffers, so that
+no gate on ``out_ready``'s way into them drives a long wire; they keep at
+least +9.4 ps of hold with the terms (*Gouda-RPE design review*, row 91).
+The check fails at the flat and stitched levels on the data
+registers' hold from ``out_ready``, -4.1 ps at FF, because the new passes
+routed the partitions' nets and the clock trunk again, as every repairing
+pass of that stage does, and the port delays are now referred to another
+register; at the top the same path keeps +1.5 ps (run record r34).
+Release 2.1 stays buildable from commit 3ecb3fb.
 
 Release 2.1
 -----------

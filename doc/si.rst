@@ -752,15 +752,21 @@ The worst listed net is the spine trunk ``_09881_`` at both grades, at
 net ``net396`` at 54.1%, 49.1% and 44.4%.
 
 Release 2.2 keeps the partition and lays the top out again from the mended
-RTL (run record r33). Setup with the terms at SS reads +78.9 ps at the top
-and +88.2 ps flat at 841.7 ps, and +3.1 and +11.2 ps at 769.2 ps; the
-partition's figures are release 2.1's. Hold with the terms fails at FF in
-shift mode at both grades: -0.7 ps at the top and -0.1 ps flat and
-stitched, from ``out_ready`` into ``u_output.valid_q``, which keeps +0.5 ps
-in func mode. The gate before that register drives a 60 um wire, and the
-terms hasten it by 12 ps at FF. The worst listed net is the test net
-``net1275`` in a channel, at 78.2%, 72.0% and 66.6% of the margin at SS, TT
-and FF (28.9%, 26.7% and 24.3% of the supply).
+RTL, with two last passes of the routed repair that place the output
+stage's control gates beside their registers and mend those registers'
+hold with SLVT buffers (run record r34). Setup with the terms at SS reads
++79.7 ps at the top and +91.6 ps flat at 841.7 ps, and +4.0 and +14.1 ps
+at 769.2 ps; the partition's figures are release 2.1's. Hold with the
+terms fails at the flat and stitched levels at both grades, from
+``out_ready`` into ``u_output.out_data[67]``: -4.1 ps in shift mode and
+-3.0 ps in func mode at FF, -1.5 and -0.1 ps at TT. At the top the same
+path keeps +1.5 ps, and the control registers keep at least +9.4 ps at
+every level. The new passes routed the nets on the partitions' pins
+again, the clock trunk among them, and the port delays are now referred to
+another register at the clock's mean arrival, whose launch reads 9.1 ps
+earlier flat than at the top. The worst listed net is the test net
+``net1275`` in a channel, at 78.8%, 72.5% and 67.2% of the margin at SS, TT
+and FF (29.1%, 26.9% and 24.5% of the supply).
 
 Spacing of the ruled nets
 -------------------------

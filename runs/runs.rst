@@ -703,3 +703,25 @@ folder under the run's name.
      - 0
      - 16,884
      - 190.51 x 414.72 die
+   * - r34_release_2_2_control
+     - fdcd00c
+     - rpe_part, release 2.1's layout as it stands, both grades
+     - sign-off: SIGNOFF PASS at 841.7 ps with --release, SIGNOFF OPEN at 769.2 ps (power, ir)
+     - +108.2 at 841.7 ps, +79.2 at 769.2 ps
+     - 0
+     - +9.0
+     -
+     - 0
+     - 18,162
+     - 82.08 x 198.72 die
+   * - r34_release_2_2_control
+     - fdcd00c
+     - rpe_top with the output stage's control gates beside their registers, both grades
+     - sign-off: SIGNOFF PASS at 841.7 ps with --release, SIGNOFF OPEN at 769.2 ps (power, ir, levels); the crosstalk check fails on hold with its terms at the flat and stitched levels (-4.1 ps, out_ready into u_output.out_data[67])
+     - +121.1 at 841.7 ps, +48.6 at 769.2 ps (+79.7 and +4.0 with the crosstalk terms)
+     - 0
+     - +10.3
+     -
+     - 0
+     - 16,884
+     - 190.51 x 414.72 die
