@@ -13,7 +13,7 @@ are the same as in r33.
 
 The sign-off is ``SIGNOFF_RELEASE=1 make signoff`` in the working build on
 commit fdcd00c, 00:17 to 02:18 (2 h 1 min). ``make`` laid the top out again from the
-ECO stage on (DEF ``71dff132...``, the same as a build of the same scripts
+ECO stage on (DEF ``2b445ebe...``, the same as a build of the same scripts
 before it), and the partition was reused as it stands (DEF ``92feef8c...``,
 release 2.1's). It exited with an error, because the crosstalk check
 fails::
