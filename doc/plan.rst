@@ -159,7 +159,29 @@ The core copy is loaded from the fabric registers by a request and
 acknowledge transfer. A transfer starts when ``ZERO_PLANE`` or a
 ``SCALE`` register is written, after a fabric reset, and after a core
 reset. The core takes a transfer only while its live flag is set
-(*Core live flag*). The scheduler starts no frame
+(*Core live flag*).
+
+The transfer crosses the clocks as a request toggle on the fabric side,
+``config_request``, and an acknowledge toggle on the core side,
+``config_ack``, each read by the other side through its own two-flop
+synchronizer. The fabric side loads the 140-bit transfer word in the
+``hclk`` cycle in which the request toggles, only with ``hresetn`` high,
+and holds it until the acknowledge returns. A core reset holds the
+acknowledge in its first cycle and clears it from the second. From the
+end of the reset until the live flag is set the acknowledge takes the
+synchronized request every cycle, so the toggles are equal when the flag
+rises. A fabric reset keeps the request toggle: a transfer sent to the
+live core completes once, and a request that the live core's acknowledge
+has followed stays equal to it, also in the ``hclk`` cycles in which the
+fabric side does not yet see a flag that has risen. Its one change is a
+fall to 0 while the fabric side does not see the live flag and the
+synchronized acknowledge reads 0. A request at 1 meets an acknowledge at
+0 there only after a core reset has cleared it, so the core is not live
+and its acknowledge follows the fall before the flag is set. The request
+only falls, so the two toggles never chase each other while the
+acknowledge follows, and the fall sets both at power-up. A fabric reset
+thus never makes a toggle that the live core takes, however it overlaps
+or follows a core reset. The scheduler starts no frame
 while the core copy is not valid, so after a core reset the first frame
 waits for the transfer and uses the registers as they stand, with no AHB
 write needed. A transfer that completes while configuration words are

@@ -393,9 +393,10 @@ module rpe_top #(
   // CHECKS
   // The snapshot bank and its error bit cross to hclk with no synchronizer,
   // so they may change only while the fabric side reads them as 0: in the
-  // hclk cycle of the change and in the cycles before and after it.
+  // hclk cycle in which they change and in the next, for any phase and
+  // ratio of the two clocks.
   bank_hidden_at_change: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
-    !$stable({snapshot_error, fills, holes}) |-> !bank_readable && !$past(bank_readable));
+    !$stable({snapshot_error, fills, holes}) |-> !bank_readable);
 
   bank_hidden_after_change: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
     !$stable({snapshot_error, fills, holes}) |=> !bank_readable);

@@ -46,12 +46,18 @@ module top_cdc (
   assign config_busy  = config_request != config_ack_fabric;
   assign config_start = config_dirty && !config_busy && live_fabric;
 
-  // A fabric reset keeps a request that the live core may have seen, so the
-  // core takes it once and the transfer holds still. Without the live flag
-  // the request goes to 0, which the core's acknowledge follows.
+  // A fabric reset keeps the request, so a request sent to the live core is
+  // taken once and the transfer holds still, and a request that the live
+  // core's acknowledge has followed stays equal to it. The one change: while
+  // the fabric side does not see the live flag, the request falls to 0 once
+  // the synchronized acknowledge reads 0. A request at 1 meets an
+  // acknowledge at 0 there only after the core cleared it in a reset, so
+  // the core is not live and its acknowledge follows the fall before the
+  // flag is set. The request only falls, so the two cannot chase each other
+  // while the acknowledge follows, and the fall anchors both at power-up.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      if (!live_fabric)
+      if (!live_fabric && !config_ack_fabric)
         config_request <= 1'b0;
       config_dirty <= 1'b1;
     end else begin

@@ -72,7 +72,7 @@ reason = "the toggles of the configuration and snapshot handshakes and the core'
 scheme = "qualified"
 from = ["u_cdc.config_transfer"]
 to = ["u_cdc.core_config"]
-reason = "the transfer word loads only with hresetn high, in the hclk cycle in which its request toggles, and holds until the acknowledge returns; a fabric reset keeps a request that the live core may have seen, and the core copy loads only on a toggle seen through its synchronizer with the live flag set, while after a core reset the acknowledge follows the request until the flag is set, so neither reset lets the core load the word while it changes"
+reason = "the transfer word loads only with hresetn high, in the hclk cycle in which its request toggles, and holds until the acknowledge returns; the core copy loads only on a toggle seen through its synchronizer with the live flag set; after a core reset the acknowledge follows the request until the flag is set; a fabric reset keeps the request but for a fall to 0 while the fabric side does not see the live flag and the synchronized acknowledge reads 0, which a request at 1 meets only after a core reset cleared the acknowledge, so the core is not live and follows the fall before its flag is set; so no reset, alone or overlapping the other at any time, lets the core load the word while it changes"
 
 [[crossing]]
 scheme = "qualified"
