@@ -21,6 +21,7 @@ module rpe_tb;
   localparam int READY_LOW_TEST_EDGE = 2;   // the same in test mode, where rst_n skips its synchronizer
   localparam int QUIET_CYCLES    = 1000;    // watched for stray beats at the end
   localparam real CLK_PERIOD_NS  = 0.8417;
+  localparam real GRADE_PERIOD_NS = 0.7692;  // clk of the 1.30 GHz grade
   localparam real HCLK_PERIOD_NS = 2.5004;
 
   // OPERATION CODES
@@ -77,10 +78,30 @@ module rpe_tb;
   logic clk  = 1'b0;
   logic hclk = 1'b0;
 
-  // The two half periods add up to 841.7 ps at 100 fs resolution.
-  initial forever begin
-    #0.4208 clk = 1'b1;
-    #0.4209 clk = 1'b0;
+  // +period_ns within 1% of the 1.30 GHz grade's period selects it, and any
+  // other value keeps CLK_PERIOD_NS, which the control then fails.
+  function automatic real clock_period();
+    real asked;
+    if ($value$plusargs("period_ns=%f", asked) && asked >= 0.99 * GRADE_PERIOD_NS
+        && asked <= 1.01 * GRADE_PERIOD_NS)
+      return GRADE_PERIOD_NS;
+    return CLK_PERIOD_NS;
+  endfunction
+
+  // The two half periods of the first loop add up to 841.7 ps at 100 fs
+  // resolution. checks/idle_power runs a copy with CLK_PERIOD_NS and these
+  // two delays rewritten for a grade, so both must keep this form.
+  initial begin
+    if (clock_period() == CLK_PERIOD_NS)
+      forever begin
+        #0.4208 clk = 1'b1;
+        #0.4209 clk = 1'b0;
+      end
+    else
+      forever begin
+        #(GRADE_PERIOD_NS / 2) clk = 1'b1;
+        #(GRADE_PERIOD_NS / 2) clk = 1'b0;
+      end
   end
 
   // hclk is stretched by 0.4 ps and offset, so that its phase against clk
@@ -1042,7 +1063,7 @@ module rpe_tb;
     hclk_steps = time_steps(HCLK_PERIOD_NS);
     for (int i = 0; i < LEAD_LIMIT; i++) begin
       flag_steps = time_steps($realtime)
-                   + live_edge_count(rising, test_mode === 1'b1) * time_steps(CLK_PERIOD_NS);
+                   + live_edge_count(rising, test_mode === 1'b1) * time_steps(clock_period());
       lead_steps = hclk_steps - (flag_steps - time_steps(hclk_rise_ns)) % hclk_steps;
       if (lead_steps > lead_low && lead_steps <= lead_high)
         return;
@@ -1179,8 +1200,9 @@ module rpe_tb;
     void'($value$plusargs("next=%s", next_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period_ns)
-        && (period_ns < 0.99 * CLK_PERIOD_NS || period_ns > 1.01 * CLK_PERIOD_NS))
-      fail($sformatf("clk runs at %0.4f ns, asked for %0.4f ns", CLK_PERIOD_NS, period_ns));
+        && (period_ns < 0.99 * clock_period() || period_ns > 1.01 * clock_period()))
+      fail($sformatf("clk runs at %0.4f ns, asked for %0.4f ns", clock_period(), period_ns));
+    $display("clk at %0.4f ns, hclk at %0.4f ns", clock_period(), HCLK_PERIOD_NS);
     source_random ^= seed * 32'h0101_0101;
     out_random ^= seed * 32'h1010_1010;
 
