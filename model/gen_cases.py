@@ -92,6 +92,7 @@ class Case:
         self.rng = random.Random(seed)
         self.engine = m.Engine(taps)
         self.registers = m.Registers()
+        self.transfers = m.Transfers(self.registers)
         self.source = []
         self.limit = 0
         self.pushed = 0
@@ -280,6 +281,7 @@ class Case:
     def write(self, address, value):
         if address in CONFIG_REGISTERS:
             self._check_config_change()
+            self.transfers.write(self.config_pending)
             self.config_pending = True
         self.registers.write(address, value)
         self._op(WRITE, address, value)
@@ -299,6 +301,7 @@ class Case:
             raise ScheduleError(f"{self.name}: CORE_LIVE read while the flag may be changing")
         if address in CONFIG_REGISTERS:
             self._check_config_change()
+            self.transfers.write(self.config_pending)
             self.config_pending = True
         self.registers.write(address, value)
         self._op(WRITE_STATUS, address, value)
@@ -308,6 +311,7 @@ class Case:
     def write_read(self, address, value):
         if address in CONFIG_REGISTERS:
             self._check_config_change()
+            self.transfers.write(self.config_pending)
             self.config_pending = True
         self.registers.write(address, value)
         self._op(WRITE_READ, address, value)
@@ -316,6 +320,7 @@ class Case:
     def poll_config(self):
         self._check_config_change()
         self.engine.config = self.registers.config()
+        self.transfers.completed()
         self.config_pending = False
         self._op(POLL_CONFIG)
 
@@ -381,12 +386,19 @@ class Case:
         self.engine.config = self.registers.config()
         self.reset_start = len(self.engine.beats)
 
+    def _core_transfer(self):
+        # the transfer after a core reset alone, which a write in the reset may join
+        if self.config_pending:
+            self.transfers.request = None
+        self.transfers.core_reset()
+
     def core_reset_assert(self, maybe_copied=False):
         self._core_reset(maybe_copied)
         self._op(CORE_RESET_ASSERT)
         self._live_edge(False)
 
     def core_reset_release(self):
+        self._core_transfer()
         self.waited_beats = self.reset_start
         self._segment(self.reset_start)
         self._live_edge(True)
@@ -406,6 +418,7 @@ class Case:
         if self.registers.core_live is not True:
             raise ScheduleError(f"{self.name}: core reset pulse while the live flag may be changing")
         self._core_reset()
+        self._core_transfer()
         self._live_edge(False)
         self.snapshots.core_release()
         self.release_cycles = 0
@@ -427,7 +440,7 @@ class Case:
         if self.config_pending or self.registers.read(address) != value:
             raise ScheduleError(f"{self.name}: write ahead of the fabric reset would leave the frame undecided")
         self.registers.write(address, value)
-        if self._fabric_reset_model():
+        if self._fabric_reset_model(known=False):
             raise ScheduleError(f"{self.name}: snapshot pending across the fabric reset")
         self._op(WRITE_FABRIC_RESET, address, value)
         self._op(EXPECT, delay, cycles)
@@ -471,12 +484,13 @@ class Case:
         self._op(POLL_SNAPSHOT)
         self._counter_reads(*self.snapshots.registers)
 
-    def _fabric_reset_model(self):
+    def _fabric_reset_model(self, known=True):
         if self.snapshots.core == m.LIVE and self.release_cycles * m.CLK_PERIOD_NS \
                 < m.SNAPSHOT_FABRIC_GAP * m.HCLK_PERIOD_NS:
             raise ScheduleError(f"{self.name}: fabric reset too soon after a core reset")
         self._check_config_change()
-        self.registers.reset()
+        # the toggles' parity is kept only by a fabric reset alone on the live core
+        self.transfers.fabric_reset(known and self.snapshots.core == m.LIVE and not self.config_pending)
         self.config_pending = True
         try:
             return self.snapshots.fabric_reset()

@@ -302,6 +302,13 @@ def render_view(tile, view, taps):
     return lanes, holes, fills
 
 
+def counted_positions(tile, view):
+    """Positions of the tile that count a hole or a fill in the view."""
+    warped = scatter(tile, tile.config.scales[view], tile.config.zero_plane)
+    return [row * COLUMNS + column for row in range(ROWS) for column in range(COLUMNS)
+            if median_filter(warped, row, column)[1:] != (False, False)]
+
+
 def render_tile(tile, taps):
     """Return the output beats of a tile, and its hole and fill counts per view."""
     lanes = []
@@ -447,6 +454,98 @@ class Engine:
             self.error = False
             self.error_at_close = False
         return result
+
+
+# CONFIGURATION TRANSFER
+# The handshake that loads the core copy from the fabric registers, at the
+# level of the bench's operations. Every transfer toggles the request, and
+# the model keeps its parity where the schedule fixes it. The transfer that
+# follows a core reset starts at the third hclk edge after the live flag's
+# rise, where the fabric side first sees the flag, unless hresetn is low
+# there. A fabric reset keeps the request, but for a fall to 0 while the
+# fabric side does not see the flag and reads the acknowledge as 0, which
+# happens only while a core reset has the acknowledge cleared.
+TRANSFER_START_EDGE = LIVE_NEW_EDGE
+RESET_RELEASE_EDGE = 2        # clk edges from the rise of rst_n to the end of the core reset
+BOTH_RESETS_OVERLAP = 8       # hclk cycles of both resets together that set both toggles to 0
+
+# Where a fabric reset stands against the transfer that follows a core reset
+FABRIC_BEFORE = "before"      # over before the transfer would start
+FABRIC_ACROSS = "across"      # hresetn low where the transfer would start
+FABRIC_AFTER = "after"        # starts after the transfer was sent
+
+
+def acknowledge_settled_ns():
+    """Time from the rise of rst_n after which the fabric side reads the
+    acknowledge equal to the request again. From the end of the reset the
+    acknowledge takes the synchronized request in every cycle, and the fabric
+    side reads it through two flops, counted here with an hclk period to
+    spare for the phase."""
+    return (RESET_RELEASE_EDGE + 1) * CLK_PERIOD_NS + (LIVE_NEW_EDGE) * HCLK_PERIOD_NS
+
+
+class Transfers:
+    def __init__(self, registers):
+        self.registers = registers
+        self.request = None         # parity of the request toggle, None where it is open
+        self.copy = None            # configuration of the core copy, None while not valid
+
+    def _toggle(self):
+        if self.request is not None:
+            self.request ^= 1
+
+    def write(self, pending):
+        """A configuration register written. A write starts one transfer, but
+        one made while an earlier write's transfer may still wait to be sent
+        can merge with it, so the count is then open."""
+        if pending:
+            self.request = None
+        else:
+            self._toggle()
+
+    def completed(self):
+        """STATUS bit 0 read as 0: every transfer has reached the core copy."""
+        self.copy = self.registers.config()
+
+    def fabric_reset(self, known=True):
+        """A fabric reset alone, with the core live, keeps the request and
+        transfers the reset values after it. known is False where a write's
+        transfer may be under way as hresetn falls."""
+        self.registers.reset()
+        if known:
+            self._toggle()
+        else:
+            self.request = None
+
+    def core_reset(self, fabric=None, cleared=False, both=False):
+        """A core reset, and a fabric reset around it where fabric names its
+        place against the transfer that follows the core reset. cleared says
+        that the fabric reset may read the acknowledge while the core reset
+        has it cleared, and both that the two resets are low together for
+        BOTH_RESETS_OVERLAP hclk cycles. Returns the configuration of the
+        first frame after the resets."""
+        if fabric not in (None, FABRIC_BEFORE, FABRIC_ACROSS, FABRIC_AFTER):
+            raise ValueError(f"no place {fabric} of a fabric reset")
+        if fabric is None and (cleared or both):
+            raise ValueError("toggles changed without a fabric reset")
+        if both:
+            self.request = 0
+        elif cleared and self.request == 1:
+            self.request = None
+        self.copy = None
+        if fabric == FABRIC_BEFORE:
+            self.registers.reset()
+        # the transfer after the core reset, or after a fabric reset across it
+        self._toggle()
+        if fabric == FABRIC_ACROSS:
+            self.registers.reset()
+        first = self.registers.config()
+        self.copy = first
+        if fabric == FABRIC_AFTER:
+            # the reset values follow once hresetn is high
+            self.registers.reset()
+            self._toggle()
+        return first
 
 
 # SNAPSHOTS ACROSS RESETS

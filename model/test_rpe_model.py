@@ -521,5 +521,125 @@ class SnapshotTest(unittest.TestCase):
             snapshots.core_release()
 
 
+class TransferTest(unittest.TestCase):
+    PROGRAMMED = m.Config([120, -200, 64, -64, 300, -300, 90, -90], 0x6A0)
+
+    def start(self, parity):
+        # both resets together set the toggles to 0, the transfer after them
+        # makes 1, and each polled write one more
+        registers = m.Registers()
+        transfers = m.Transfers(registers)
+        transfers.core_reset(m.FABRIC_BEFORE, cleared=True, both=True)
+        transfers.completed()
+        self.assertEqual(transfers.request, 1)
+        registers.write(m.ZERO_PLANE_ADDRESS, self.PROGRAMMED.zero_plane)
+        transfers.write(pending=False)
+        transfers.completed()
+        for view in range(m.VIEWS):
+            registers.write(m.scale_address(view), self.PROGRAMMED.scales[view])
+            transfers.write(pending=False)
+            transfers.completed()
+        self.assertEqual(transfers.request, 0)
+        if parity:
+            transfers.write(pending=False)
+            transfers.completed()
+        return transfers
+
+    def same(self, first, second):
+        self.assertEqual((first.scales, first.zero_plane), (second.scales, second.zero_plane))
+
+    def test_open_until_both_resets(self):
+        transfers = m.Transfers(m.Registers())
+        transfers.write(pending=False)
+        transfers.core_reset()
+        self.assertIsNone(transfers.request)
+        first = transfers.core_reset(m.FABRIC_BEFORE, cleared=True, both=True)
+        self.same(first, m.Config())
+        self.assertEqual(transfers.request, 1)
+
+    def test_write_merged_with_pending(self):
+        transfers = self.start(1)
+        transfers.write(pending=True)
+        self.assertIsNone(transfers.request)
+
+    def test_core_reset_alone(self):
+        for parity in (0, 1):
+            transfers = self.start(parity)
+            self.same(transfers.core_reset(), self.PROGRAMMED)
+            self.assertEqual(transfers.request, parity ^ 1)
+
+    def test_fabric_reset_as_the_flag_rises(self):
+        # hresetn low where the transfer after the core reset would start:
+        # the request is kept, the frame renders with the reset values and
+        # one transfer follows the fabric reset
+        for parity in (0, 1):
+            transfers = self.start(parity)
+            first = transfers.core_reset(m.FABRIC_ACROSS)
+            self.same(first, m.Config())
+            self.same(transfers.copy, m.Config())
+            self.assertEqual(transfers.request, parity ^ 1)
+
+    def test_fabric_reset_after_the_transfer(self):
+        for parity in (0, 1):
+            transfers = self.start(parity)
+            first = transfers.core_reset(m.FABRIC_AFTER)
+            self.same(first, self.PROGRAMMED)
+            self.same(transfers.copy, self.PROGRAMMED)
+            self.assertEqual(transfers.request, parity)
+            transfers.completed()
+            self.same(transfers.copy, m.Config())
+
+    def test_fabric_reset_over_a_short_core_reset(self):
+        # the request falls only from 1, so parity 0 stays known
+        transfers = self.start(0)
+        self.same(transfers.core_reset(m.FABRIC_ACROSS, cleared=True), m.Config())
+        self.assertEqual(transfers.request, 1)
+        transfers = self.start(1)
+        self.same(transfers.core_reset(m.FABRIC_ACROSS, cleared=True), m.Config())
+        self.assertIsNone(transfers.request)
+
+    def test_fabric_reset_alone(self):
+        transfers = self.start(1)
+        transfers.fabric_reset()
+        self.assertEqual(transfers.request, 0)
+        transfers.completed()
+        self.same(transfers.copy, m.Config())
+        transfers.fabric_reset(known=False)
+        self.assertIsNone(transfers.request)
+
+    def test_refused(self):
+        transfers = self.start(0)
+        with self.assertRaises(ValueError):
+            transfers.core_reset(cleared=True)
+        with self.assertRaises(ValueError):
+            transfers.core_reset("during")
+
+    def test_acknowledge_settles_before_the_flag(self):
+        # a fabric reset from five hclk edges before the flag's rise on finds
+        # the acknowledge equal to the request again
+        flag_ns = m.LIVE_RISE_EDGE * m.CLK_PERIOD_NS
+        self.assertLess(m.acknowledge_settled_ns(), flag_ns - 6 * m.HCLK_PERIOD_NS)
+
+
+class CountedPositionsTest(unittest.TestCase):
+    def tile(self, depths, config):
+        tile = m.Tile(config, True)
+        tile.depths = list(depths)
+        return tile
+
+    def test_zero_plane_counts_nothing(self):
+        tile = self.tile([0x800] * m.TILE_PIXELS, m.Config([256] * m.VIEWS, 0x800))
+        for view in range(m.VIEWS):
+            self.assertEqual(m.counted_positions(tile, view), [])
+
+    def test_agrees_with_rendering(self):
+        depths = [0x800 + 16 * ((position * 7) % 40 - 20) for position in range(m.TILE_PIXELS)]
+        tile = self.tile(depths, m.Config([256, -256, 64, -64, 512, -512, 128, -128], 0x800))
+        for view in range(m.VIEWS):
+            _, holes, fills = m.render_view(tile, view, 3)
+            self.assertEqual(len(m.counted_positions(tile, view)), holes + fills)
+        self.assertGreater(len(m.counted_positions(tile, 0)), 0)
+
+
 if __name__ == "__main__":
     unittest.main()
