@@ -271,18 +271,22 @@ ci-function-top:
 		-j $(CI_LEVEL_THREADS) --out $(CI_BUILD)/signoff/rpe_top
 
 # The root gate checker reaches inside the design, so sign-off's bench leaves it out. It
-# runs here on every run of the design's list and on scan_enable. GATE_RTL can name a
-# folder that stands in for rtl/.
+# runs here on every run of the design's list and on scan_enable. Sign-off gives every
+# run the specification's period, so the snapshot case also runs here with clk at the
+# 1.30 GHz grade's period. GATE_RTL can name a folder that stands in for rtl/.
 GATE_BUILD := $(CI_BUILD)/gates
 GATE_DESIGN := designs/rpe_top.json
 GATE_RTL ?= rtl
+GATE_GRADE_TEST := snapshot_phase
 GATE_SOURCES = $(patsubst rtl/%,$(GATE_RTL)/%,$(shell python3 -c 'import json; \
 	design = json.load(open("$(GATE_DESIGN)")); print(*design["files"], *design["bench"]["files"])')) \
 	tb/rpe_gate_check.sv
 GATE_RUNS = python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)")); \
 	period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0]; \
-	[print("+verilator+seed+1", run, "+period_ns=%s" % period) \
-	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]'
+	[print(run.split()[0][len("+test="):], "+verilator+seed+1", run, "+period_ns=%s" % period) \
+	for run in design["bench"]["plusargs"] + ["+test=scan_enable"]]; \
+	print("$(GATE_GRADE_TEST)_1300 +verilator+seed+1 +test=$(GATE_GRADE_TEST)", \
+	"+period_ns=%g" % ($(LAYOUT_PERIOD) / 1000))'
 
 ci-gates:
 	rm -rf $(GATE_BUILD)
@@ -291,15 +295,14 @@ ci-gates:
 		|| { tail -n 20 $(GATE_BUILD)/build.log; exit 1; }
 	$(GATE_RUNS) > $(GATE_BUILD)/runs.txt
 	@status=0; \
-	while read -r run; do \
-		name=$$(echo "$$run" | sed 's/.*+test=//; s/ .*//'); \
+	while read -r name run; do \
 		log=$(GATE_BUILD)/$$name.log; \
 		if $(GATE_BUILD)/obj/bench $$run < /dev/null > $$log 2>&1 \
 			&& grep -qx 'BENCH PASS' $$log && grep -q '^root gates: ' $$log; then \
 			echo "$$name: pass, $$(grep -o '[0-9]* closings.*' $$log)"; \
 		else \
 			echo "$$name: FAIL"; \
-			grep -m 4 'ERROR\|^root gates' $$log; \
+			grep -m 4 'ERROR\|%Error\|^root gates' $$log; \
 			status=1; \
 		fi; \
 	done < $(GATE_BUILD)/runs.txt; \

@@ -70,7 +70,7 @@
       "+test=frames +next=core_pulse",
       "+test=flat +next=fabric_write_reset",
       "+test=depth +next=bank_reads",
-      "+test=padded +verilator+seed+9",
+      "+test=padded +verilator+seed+9 +next=snapshot_phase",
       "+test=mixed +seed=10",
       "+test=counters",
       "+test=test_mode"

@@ -50,6 +50,7 @@ WRITE_FABRIC_RESET = 0x27
 FABRIC_JOIN = 0x28
 BANK_VALUE = 0x29
 BANK_STREAM = 0x2A
+SOURCE_BELOW = 0x2B
 
 # operations that use the AHB-Lite bus from the schedule
 BUS_OPERATIONS = {WRITE, READ, READ_MASKED, WRITE_READ, SNAPSHOT, SNAPSHOT_REQUEST,
@@ -226,6 +227,61 @@ class Case:
             self._op(WAIT_SOURCE, 0, self.limit)
             self.pushed = self.limit
         self.repeat_beats = beat_start + length
+
+    def repeat_snapshots(self, words, copies, counted, idle_cycles):
+        # A one-tile frame offered copies times, with a snapshot while each
+        # copy streams out and the next streams in. Only the first counted
+        # positions of the tile may count a hole or a fill. Once their beats
+        # are out, the next copy is offered and SNAPSHOT written after a
+        # random wait. The bench fails the run unless the snapshot completes
+        # before the next copy's last word is taken, since that copy cannot
+        # be drained before, so the snapshot holds exactly the counts of the
+        # copies so far whatever the latencies.
+        if self.pushed != self.limit or self.engine.frame_open or self.engine.tile is not None:
+            raise ScheduleError(f"{self.name}: repeated block not between frames")
+        if self.waited_beats != len(self.engine.beats):
+            raise ScheduleError(f"{self.name}: repeated block with beats still due")
+        if len(words) != m.TILE_PIXELS:
+            raise ScheduleError(f"{self.name}: snapshots behind a block of other than one tile")
+        tile = m.Tile(self.engine.config, True)
+        for position, word in enumerate(words):
+            tile.depths[position] = word & 0xFFF
+        for view in range(m.VIEWS):
+            if max(m.counted_positions(tile, view), default=0) >= counted:
+                raise ScheduleError(f"{self.name}: view {view} counts a hole or a fill from position {counted} on")
+        source_start = len(self.source)
+        beat_start = len(self.engine.beats)
+        self.source.extend(words)
+        self._op(REPEAT_SOURCE, len(words), source_start)
+        self._op(REPEAT_BEATS, 2 * m.TILE_PIXELS, beat_start)
+        self.limit = source_start + len(words)
+        self._op(SEND, 0, self.limit)
+        before = self.snapshots.registers
+        for copy in range(copies):
+            copy_start = len(self.engine.beats)
+            for word in words:
+                self.engine.push(word)
+            self.pushed = self.limit
+            if self.engine.beats[copy_start:] != self.engine.beats[beat_start:beat_start + 2 * m.TILE_PIXELS]:
+                raise ScheduleError(f"{self.name}: copies of a repeated block differ")
+            self.waited_beats = copy_start + 2 * counted
+            self._op(WAIT_OUTPUT, 0, self.waited_beats)
+            last = copy + 1 == copies
+            if not last:
+                self.limit += len(words)
+                self._op(SEND, 0, self.limit)
+            self.idle(self.rng.randint(*idle_cycles))
+            self._snapshots_live()
+            self.snapshots.write()
+            self.snapshots.complete()
+            self._op(SNAPSHOT, 0, 1)
+            if not last:
+                self._op(SOURCE_BELOW, 0, self.limit)
+            self._counter_reads(*self.snapshots.registers)
+            if self.snapshots.registers == before:
+                raise ScheduleError(f"{self.name}: a snapshot that leaves the registers as they were")
+            before = self.snapshots.registers
+        self.repeat_beats = beat_start + 2 * m.TILE_PIXELS
 
     def source_rate(self, percent):
         self._op(SOURCE_RATE, percent)
@@ -1519,6 +1575,36 @@ def run_bank_reads(case):
     case.snapshot()
 
 
+# SNAPSHOTS AT VARIED PHASES
+SNAPSHOT_PHASES = 40
+
+# positions of a phase tile that may count a hole or a fill, rows 0 and 1
+PHASE_COUNTED = 2 * m.COLUMNS
+
+
+def phase_tile(rng, zero_plane):
+    # layered depth in rows 0 and 1 and the zero plane below them, so that
+    # rows 2 and 3 count nothing
+    depths = layered_tile(rng)
+    for position in range(PHASE_COUNTED, m.TILE_PIXELS):
+        depths[position] = zero_plane
+    return depths
+
+
+def run_snapshot_phase(case):
+    # Forty snapshots with the source and the output both running, each
+    # after the last has completed and at a random wait, which moves the
+    # request against clk at either grade's period. Every copy of the tile
+    # adds to the counts, so every snapshot changes the copy.
+    rng = case.rng
+    clear_core(case)
+    case.idle(200)
+    case.snapshot_checks()
+    case.program(WIDE)
+    block = frame_words([phase_tile(rng, WIDE.zero_plane)], rng)
+    case.repeat_snapshots(block, SNAPSHOT_PHASES, PHASE_COUNTED, (0, 400))
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "stalls": (run_stalls, 2),
@@ -1539,6 +1625,7 @@ RUNS = {
     "core_pulse": (run_core_pulse, 17),
     "fabric_write_reset": (run_fabric_write_reset, 18),
     "bank_reads": (run_bank_reads, 19),
+    "snapshot_phase": (run_snapshot_phase, 20),
 }
 
 

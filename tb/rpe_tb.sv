@@ -68,6 +68,7 @@ module rpe_tb;
   localparam logic [7:0] OP_FABRIC_JOIN        = 8'h28;
   localparam logic [7:0] OP_BANK_VALUE         = 8'h29;
   localparam logic [7:0] OP_BANK_STREAM        = 8'h2A;
+  localparam logic [7:0] OP_SOURCE_BELOW       = 8'h2B;
 
   // REGISTERS
   localparam logic [11:0] STATUS_ADDRESS   = 12'h004;
@@ -1452,6 +1453,15 @@ module rpe_tb;
             ahb_aligned = 1'b0;
             bank_checks(1'b0);
           end
+        end
+
+        // A snapshot taken while the next tile streams in holds none of its
+        // counts only if that tile was not yet complete, and so not drained.
+        OP_SOURCE_BELOW: begin
+          $display("snapshot done at %0.3f ns with %0d source words taken", $realtime, source_taken);
+          if (source_taken >= int'(value))
+            fail($sformatf("%0d source words taken when the snapshot completed, the schedule needs fewer than %0d",
+                           source_taken, value));
         end
 
         // lead of the flag's edge on the next hclk edge, in ps
