@@ -73,7 +73,7 @@
       "+test=padded +verilator+seed+9 +next=snapshot_phase",
       "+test=mixed +seed=10",
       "+test=counters",
-      "+test=test_mode"
+      "+test=test_mode +next=transfer_reset"
     ],
     "timescale": "1ns/100fs"
   },

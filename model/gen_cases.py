@@ -51,6 +51,7 @@ FABRIC_JOIN = 0x28
 BANK_VALUE = 0x29
 BANK_STREAM = 0x2A
 SOURCE_BELOW = 0x2B
+RESET_PAIR = 0x2C
 
 # operations that use the AHB-Lite bus from the schedule
 BUS_OPERATIONS = {WRITE, READ, READ_MASKED, WRITE_READ, SNAPSHOT, SNAPSHOT_REQUEST,
@@ -59,7 +60,7 @@ BUS_OPERATIONS = {WRITE, READ, READ_MASKED, WRITE_READ, SNAPSHOT, SNAPSHOT_REQUE
 
 # BENCH ARRAY SIZES
 SOURCE_DEPTH = 32768
-OUTPUT_DEPTH = 65536
+OUTPUT_DEPTH = 131072
 OPERATION_DEPTH = 4096
 
 # words that the core may take between the reset request and the reset itself
@@ -67,6 +68,10 @@ RESET_MARGIN = 16
 
 # clk cycles after a core reset ends in which the core takes no source word
 CLEAR_CYCLES = 256
+
+# the bench drops rst_n this long after a clk edge, and raises it this long after one
+RESET_FALL_NS = 0.29
+RESET_RISE_NS = 0.37
 
 # clk cycles of a fabric reset still to run when a frame is offered inside it,
 # so that the frame's configuration words go out before the reset ends
@@ -502,6 +507,113 @@ class Case:
         self._op(EXPECT, delay, cycles)
         self.fabric_running = True
         self.fabric_clk_left = math.floor(cycles * m.HCLK_PERIOD_NS / m.CLK_PERIOD_NS)
+
+    def program_each(self, config):
+        # every write polled, so that each makes exactly one transfer
+        values = [(m.ZERO_PLANE_ADDRESS, config.zero_plane)]
+        values += [(m.scale_address(v), config.scales[v] & 0xFFFF) for v in range(m.VIEWS)]
+        for address, value in values:
+            self.write(address, value)
+            self.poll_config()
+
+    def config_parity(self, parity):
+        # one more transfer of the value already written if the request toggle
+        # stands at the other parity
+        if self.transfers.request is None:
+            raise ScheduleError(f"{self.name}: parity of the configuration request unknown")
+        if self.transfers.request != parity:
+            self.write(m.ZERO_PLANE_ADDRESS, self.registers.zero_plane)
+            self.poll_config()
+
+    def reset_pair(self, words, width, edge=0, from_rise=False, cycles=0):
+        # rst_n low across width clk edges, with the frame in words offered
+        # from clk edge 3 after its fall. With cycles, hresetn is sampled low
+        # from the given hclk edge after the fall of rst_n or after the live
+        # flag's rise, 0 and below before it, for cycles + 1 hclk edges.
+        if self.pushed != self.limit or self.waited_beats != len(self.engine.beats):
+            raise ScheduleError(f"{self.name}: resets with traffic in flight")
+        if self.config_pending or self.registers.core_live is not True or self.streaming or self.fabric_running:
+            raise ScheduleError(f"{self.name}: resets with a transfer pending or the live flag changing")
+        if not 2 <= width <= 255 or not -128 <= edge <= 127 or not 0 <= cycles < 1 << 16:
+            raise ScheduleError(f"{self.name}: resets outside the operation's fields")
+        if words and not m.flag(words[0], m.FRAME_START):
+            raise ScheduleError(f"{self.name}: frame behind the resets without a frame start")
+        period = m.CLK_PERIOD_NS
+        hclk = m.HCLK_PERIOD_NS
+
+        # Times from the fall of rst_n. The hclk edge numbered j after an
+        # instant lies more than j - 1 and at most j periods after it.
+        flag_ns = (width + m.LIVE_RISE_EDGE) * period - RESET_FALL_NS
+        rise_ns = width * period - RESET_FALL_NS + RESET_RISE_NS
+        start_after = flag_ns + (m.TRANSFER_START_EDGE - 1) * hclk
+        start_by = flag_ns + m.TRANSFER_START_EDGE * hclk
+        fabric = None
+        cleared = False
+        both = False
+        if cycles and from_rise:
+            first_ns = flag_ns + (edge - 1) * hclk
+            if first_ns - rise_ns < m.acknowledge_settled_ns():
+                raise ScheduleError(f"{self.name}: fabric reset on the flag's count where it may read the cleared acknowledge")
+            if edge + cycles < m.TRANSFER_START_EDGE:
+                raise ScheduleError(f"{self.name}: fabric reset over before the transfer after the core reset")
+            fabric = m.FABRIC_ACROSS if edge <= m.TRANSFER_START_EDGE else m.FABRIC_AFTER
+        elif cycles:
+            first_after = (edge - 1) * hclk
+            last_after = (edge + cycles - 1) * hclk
+            high_by = (edge + cycles + 1) * hclk
+            if last_after >= start_by + hclk:
+                fabric = m.FABRIC_ACROSS
+            elif high_by <= start_after - hclk:
+                fabric = m.FABRIC_BEFORE
+            else:
+                raise ScheduleError(f"{self.name}: hresetn rises about where the transfer after the core reset would start")
+            # the core is in reset from the second clk edge after each edge of rst_n
+            core_start = m.RESET_RELEASE_EDGE * period - RESET_FALL_NS
+            core_end = (width + m.RESET_RELEASE_EDGE) * period - RESET_FALL_NS
+            cleared = first_after < rise_ns + m.acknowledge_settled_ns()
+            both = min(core_end, last_after) - max(core_start, first_after + hclk) >= m.BOTH_RESETS_OVERLAP * hclk
+        if fabric == m.FABRIC_BEFORE and not both:
+            raise ScheduleError(f"{self.name}: fabric reset before the transfer without {m.BOTH_RESETS_OVERLAP} hclk cycles of both resets")
+
+        # the frame must tell the two configurations apart
+        programmed = self.registers.config()
+        if words:
+            beats = []
+            for config in (programmed, m.Config()):
+                engine = m.Engine(self.engine.taps)
+                engine.config = config
+                for word in words:
+                    engine.push(word)
+                beats.append(engine.beats)
+            if beats[0] == beats[1]:
+                raise ScheduleError(f"{self.name}: the frame behind the resets renders the same with the reset values")
+
+        self._core_reset()
+        first = self.transfers.core_reset(fabric, cleared, both)
+        self.engine.config = first
+        self.snapshots.core_release()
+        if fabric is not None:
+            # It may catch the snapshot acknowledge while it follows the
+            # request, so the core can copy the cleared counters unasked.
+            self.snapshots.request = None
+            self.config_pending = True
+        self.snapshots.live_seen()
+        self.registers.core_live = True
+        self.live_target = True
+        self.live_wait = 0
+        self.release_cycles = CLEAR_CYCLES
+        self.release_actions = 0
+
+        self.source.extend(words)
+        self.limit = len(self.source)
+        self.waited_beats = self.reset_start
+        self.segments.append((len(self.operations), self.reset_start))
+        self._op(RESET_PAIR, 0, self.reset_start)
+        fields = width | (edge & 0xFF) << 8 | int(from_rise) << 16
+        fields |= int(fabric == m.FABRIC_ACROSS) << 17 | int(fabric == m.FABRIC_AFTER and bool(words)) << 18
+        self._op(EXPECT, fields, self.limit)
+        self._op(EXPECT, 0, cycles)
+        return fabric
 
     def fabric_join(self):
         self.fabric_running = False
@@ -1605,6 +1717,71 @@ def run_snapshot_phase(case):
     case.repeat_snapshots(block, SNAPSHOT_PHASES, PHASE_COUNTED, (0, 400))
 
 
+# CONFIGURATION TRANSFER ACROSS BOTH RESETS
+# A fabric reset that meets the transfer after a short core reset, at both
+# parities of the request toggle. The first sweep starts hresetn on each
+# hclk edge from five before the live flag's rise to six after it, so the
+# transfer would start with hresetn low up to edge 3 and is sent before it
+# from edge 4. The second starts hresetn around the fall of rst_n. Each
+# point starts from both toggles at 0, so that a fault at one point cannot
+# move the parity of the next.
+
+TRANSFER_EDGES = range(-5, 7)
+OVERLAP_EDGES = range(-3, 5)
+
+# Edges around the flag's rise run with the flag's edge both just after an
+# hclk edge and just before the next, since there the core may go live
+# while a change of the request is still crossing to it.
+PHASED_EDGES = (0, 1)
+
+
+def programmed_config(rng):
+    # every register away from its reset value
+    zero_plane = rng.choice([rng.randint(0x500, 0x7C0), rng.randint(0x840, 0xB00)])
+    scales = [rng.choice([-1, 1]) * rng.randint(60, 400) for _ in range(m.VIEWS)]
+    return m.Config(scales, zero_plane)
+
+
+def toggles_to_zero(case):
+    # rst_n low for 40 clk edges inside a fabric reset, which ends before the
+    # live flag rises, so the transfer after the core reset takes the reset values
+    case.reset_pair([], 40, -2, False, 20)
+    case.poll_config()
+
+
+def transfer_point(case, rng, parity, edge, lead=None):
+    toggles_to_zero(case)
+    case.program_each(programmed_config(rng))
+    case.config_parity(parity)
+    from_rise = lead is not None
+    if from_rise:
+        case.live_lead(*lead)
+    words = truncate_frame(frame_words([layered_tile(rng)], rng), m.COLUMNS)
+    case.reset_pair(words, rng.randint(2, 12), edge, from_rise, rng.randint(250, 400))
+    case.wait_source()
+    case.wait_output()
+    case.poll_config()
+    case.read(m.ZERO_PLANE_ADDRESS)
+    case.read(m.scale_address(0))
+
+
+def run_transfer_reset(case):
+    rng = case.rng
+    case.idle(m.live_settle_cycles(True))
+    case.reset_pair([], rng.randint(2, 12))
+    for parity in (0, 1):
+        leads = rng.sample(LIVE_LEADS * 2, len(TRANSFER_EDGES))
+        for edge, lead in zip(TRANSFER_EDGES, leads):
+            if edge in PHASED_EDGES:
+                for lead in (LIVE_LEADS[0], LIVE_LEADS[-1]):
+                    transfer_point(case, rng, parity, edge, lead)
+            else:
+                transfer_point(case, rng, parity, edge, lead)
+    for parity in (0, 1):
+        for edge in OVERLAP_EDGES:
+            transfer_point(case, rng, parity, edge)
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "stalls": (run_stalls, 2),
@@ -1625,6 +1802,7 @@ RUNS = {
     "core_pulse": (run_core_pulse, 17),
     "fabric_write_reset": (run_fabric_write_reset, 18),
     "bank_reads": (run_bank_reads, 19),
+    "transfer_reset": (run_transfer_reset, 21),
     "snapshot_phase": (run_snapshot_phase, 20),
 }
 

@@ -6,7 +6,7 @@ module rpe_tb;
 
   // LIMITS
   localparam int SOURCE_DEPTH    = 32768;
-  localparam int OUTPUT_DEPTH    = 65536;
+  localparam int OUTPUT_DEPTH    = 131072;
   localparam int OPERATION_DEPTH = 4096;
   localparam int WAIT_LIMIT      = 200000;  // clk cycles for one wait
   localparam int RUN_LIMIT       = 600000;  // clk cycles for a whole run
@@ -69,6 +69,7 @@ module rpe_tb;
   localparam logic [7:0] OP_BANK_VALUE         = 8'h29;
   localparam logic [7:0] OP_BANK_STREAM        = 8'h2A;
   localparam logic [7:0] OP_SOURCE_BELOW       = 8'h2B;
+  localparam logic [7:0] OP_RESET_PAIR         = 8'h2C;
 
   // REGISTERS
   localparam logic [11:0] STATUS_ADDRESS   = 12'h004;
@@ -869,6 +870,10 @@ module rpe_tb;
       live_edges++;
       if (live_edges == 1)
         live_edge_ns = $realtime;
+      if (live_edges == TRANSFER_START_EDGE && live_flag === 1'b1 && live_before === 1'b0) begin
+        start_edge_seen = 1'b1;
+        start_edge_low = hresetn !== 1'b1;
+      end
     end
     if ($realtime > reset_change_ns)
       reset_hclk_edges++;
@@ -1055,6 +1060,11 @@ module rpe_tb;
   // Called at a clk edge, it returns at the first clk edge from which rst_n
   // gives the flag's edge the asked lead.
   task automatic wait_live_lead(input logic rising);
+    wait_flag_lead(live_edge_count(rising, test_mode === 1'b1));
+  endtask
+
+  // the same for a flag's edge that comes edges clk edges after this one
+  task automatic wait_flag_lead(input int edges);
     longint flag_steps;
     longint lead_steps;
     longint hclk_steps;
@@ -1063,8 +1073,7 @@ module rpe_tb;
     lead_due = 1'b0;
     hclk_steps = time_steps(HCLK_PERIOD_NS);
     for (int i = 0; i < LEAD_LIMIT; i++) begin
-      flag_steps = time_steps($realtime)
-                   + live_edge_count(rising, test_mode === 1'b1) * time_steps(clock_period());
+      flag_steps = time_steps($realtime) + edges * time_steps(clock_period());
       lead_steps = hclk_steps - (flag_steps - time_steps(hclk_rise_ns)) % hclk_steps;
       if (lead_steps > lead_low && lead_steps <= lead_high)
         return;
@@ -1072,6 +1081,168 @@ module rpe_tb;
     end
     fail($sformatf("no clk edge within %0d gives the live flag a lead of %0.4f to %0.4f ns",
                    LEAD_LIMIT, lead_low / 1.0e4, lead_high / 1.0e4));
+  endtask
+
+  // CORE RESET MET BY A FABRIC RESET
+  // rst_n is low across width clk edges. hresetn is sampled low from hclk
+  // edge fabric_edge after the fall of rst_n or after the live flag's rise,
+  // where edge 1 is the first hclk edge after it and edges 0 and below come
+  // before it, and is held by hold_fabric_reset. With no cycles the core
+  // reset is alone, and the clk edges from the rise of rst_n to src_ready
+  // high are kept as the count that the others must match. The next frame
+  // is offered from just after clk edge 3, so that none of it is lost in
+  // the reset. The schedule says whether hresetn is low at the hclk edge
+  // at which the transfer after the core reset would start, and whether the
+  // frame's first word must be taken inside the fabric reset.
+  localparam int TRANSFER_START_EDGE = 3;   // hclk edges after the live flag's rise
+  localparam int READY_HCLK_CYCLES   = 16;  // from the rise of hresetn to src_ready high
+  localparam int INSIDE_CYCLES       = 16;  // clk cycles before the rise of hresetn for a word inside
+
+  int      ready_reference = -1;
+  logic    start_edge_seen = 1'b0;
+  logic    start_edge_low = 1'b0;
+  logic    pair_running = 1'b0;
+  logic    pair_now = 1'b0;               // hresetn falls with rst_n
+  longint  pair_edge_steps = 0;           // or just after the hclk edge at this time
+  int      pair_cycles = 0;
+  realtime pair_release_ns = 0.0;
+
+  task automatic pair_fabric_reset();
+    if (pair_now)
+      hresetn = 1'b0;
+    else
+      while (time_steps($realtime) < pair_edge_steps)
+        @(posedge hclk);
+    hold_fabric_reset(pair_cycles);
+    pair_release_ns = $realtime + HOLD_NS;
+    pair_running = 1'b0;
+  endtask
+
+  task automatic reset_pair(input int width, input int fabric_edge, input logic from_rise, input logic start_low,
+                            input logic taken_inside, input int cycles, input int limit);
+    longint clk_steps;
+    longint hclk_steps;
+    longint anchor_steps;
+    longint first_steps;
+    realtime fall_ns;
+    realtime ready_ns;
+    int count;
+    int fall_edge;
+    string place;
+
+    clk_steps = time_steps(clock_period());
+    hclk_steps = time_steps(HCLK_PERIOD_NS);
+    ahb_aligned = 1'b0;
+    start_edge_seen = 1'b0;
+    pair_running = cycles > 0;
+    pair_cycles = cycles;
+    pair_now = 1'b0;
+
+    // hresetn first, with rst_n falling between hclk edges 0 and 1
+    if (cycles > 0 && !from_rise && fabric_edge <= 0) begin
+      @(posedge hclk);
+      pair_edge_steps = time_steps($realtime);
+      fork
+        pair_fabric_reset();
+      join_none
+      repeat (1 - fabric_edge) @(posedge hclk);
+      @(posedge clk);
+    end else begin
+      @(posedge clk);
+      if (from_rise)
+        wait_flag_lead(width + LIVE_RISE_EDGE);
+    end
+    #0.29;
+    rst_n = 1'b0;
+    fall_ns = $realtime;
+
+    // or rst_n first, with hresetn placed on the hclk edges after its fall
+    // or after the flag's clk edge
+    if (cycles > 0 && (from_rise || fabric_edge > 0)) begin
+      anchor_steps = time_steps(fall_ns);
+      if (from_rise)
+        anchor_steps += (width + LIVE_RISE_EDGE) * clk_steps - time_steps(0.29);
+      first_steps = anchor_steps + hclk_steps - (anchor_steps - time_steps(hclk_rise_ns)) % hclk_steps;
+      pair_now = !from_rise && fabric_edge == 1;
+      pair_edge_steps = first_steps + (fabric_edge - 2) * hclk_steps;
+      if (!pair_now && pair_edge_steps <= time_steps($realtime))
+        fail($sformatf("hresetn asked to fall from hclk edge %0d, which is already past", fabric_edge));
+      fork
+        pair_fabric_reset();
+      join_none
+    end
+
+    // rst_n rises after clk edge width, the frame is offered after edge 3,
+    // and the count runs from the rise until an edge samples src_ready high
+    // once the reset has acted
+    count = -1;
+    fall_edge = 0;
+    forever begin
+      @(posedge clk);
+      fall_edge++;
+      if (count >= 0)
+        count++;
+      if (fall_edge >= READY_LOW_EDGE && count > 0 && src_ready === 1'b1)
+        break;
+      if (fall_edge == width) begin
+        rst_n <= #0.37 1'b1;
+        count = 0;
+      end
+      if (fall_edge == 3)
+        source_limit <= #0.3 limit;
+      if (fall_edge > WAIT_LIMIT) begin
+        fail($sformatf("src_ready still low %0d clk edges after rst_n fell", WAIT_LIMIT));
+        finish_run();
+      end
+    end
+    ready_ns = $realtime;
+    wait (!pair_running);
+
+    if (cycles == 0)
+      place = "alone";
+    else if (from_rise)
+      place = $sformatf("with hresetn low from hclk edge %0d after the live flag's rise for %0d cycles",
+                        fabric_edge, cycles);
+    else
+      place = $sformatf("with hresetn low from hclk edge %0d after rst_n fell for %0d cycles", fabric_edge, cycles);
+    $display("core reset of %0d clk edges at %0.3f ns %s: src_ready high %0d clk edges after rst_n rose%s",
+             width, fall_ns, place, count,
+             cycles == 0 ? "" : $sformatf(", %0.3f ns after hresetn rose", ready_ns - pair_release_ns));
+    if (cycles == 0) begin
+      ready_reference = count;
+      return;
+    end
+
+    if (!start_edge_seen) begin
+      fail("no rise of the live flag seen after the core reset");
+      return;
+    end
+    if (start_edge_low !== start_low) begin
+      fail($sformatf("hresetn %s at the hclk edge at which the transfer after the core reset would start, the schedule has it %s",
+                     start_edge_low ? "low" : "high", start_low ? "low" : "high"));
+      return;
+    end
+
+    // The transfer waits for hresetn, so src_ready does too.
+    if (start_low) begin
+      if (ready_ns < pair_release_ns)
+        fail($sformatf("src_ready high %0d clk edges after rst_n rose, %0.3f ns before hresetn rose, with hresetn low when the transfer after the core reset would start",
+                       count, pair_release_ns - ready_ns));
+      else if (ready_ns > pair_release_ns + READY_HCLK_CYCLES * HCLK_PERIOD_NS)
+        fail($sformatf("src_ready high %0.3f ns after hresetn rose, later than %0d hclk cycles",
+                       ready_ns - pair_release_ns, READY_HCLK_CYCLES));
+      return;
+    end
+
+    // The transfer went out before the fabric reset, so src_ready keeps its count.
+    if (ready_reference < 0)
+      fail("no count of src_ready after a core reset alone to compare with");
+    else if (count != ready_reference)
+      fail($sformatf("src_ready high %0d clk edges after rst_n rose, %0d after a core reset alone",
+                     count, ready_reference));
+    if (taken_inside && ready_ns + INSIDE_CYCLES * clock_period() > pair_release_ns)
+      fail($sformatf("first word taken %0.3f ns after hresetn rose, the schedule needs it %0d clk cycles before",
+                     ready_ns - pair_release_ns, INSIDE_CYCLES));
   endtask
 
   // WAITS
@@ -1453,6 +1624,18 @@ module rpe_tb;
             ahb_aligned = 1'b0;
             bank_checks(1'b0);
           end
+        end
+
+        OP_RESET_PAIR: begin
+          $display("resets: %0d of %0d beats out before them", beat_index - segment_start,
+                   segment_end - segment_start);
+          segment_start = value;
+          segment_end = int'(argument);
+          beat_index = value;
+          operation = operations[index++];
+          data = operations[index++][31:0];
+          reset_pair(int'(operation[39:32]), int'($signed(operation[47:40])), operation[48], operation[49],
+                     operation[50], int'(data), int'(operation[31:0]));
         end
 
         // A snapshot taken while the next tile streams in holds none of its
