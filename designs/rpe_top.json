@@ -70,10 +70,10 @@
       "+test=frames +next=core_pulse",
       "+test=flat +next=fabric_write_reset",
       "+test=depth +next=bank_reads",
-      "+test=padded +verilator+seed+9",
+      "+test=padded +verilator+seed+9 +next=snapshot_phase",
       "+test=mixed +seed=10",
       "+test=counters",
-      "+test=test_mode"
+      "+test=test_mode +next=transfer_reset"
     ],
     "timescale": "1ns/100fs"
   },
