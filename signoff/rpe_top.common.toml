@@ -182,6 +182,10 @@ patch = "tests/cases/faults/config_request_withdrawn.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/faults/config_request_cleared.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/faults/bank_core_reset.patch"
 fails = "bench"
 
