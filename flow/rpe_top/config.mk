@@ -160,8 +160,20 @@ export ECO_HOLD_MARGIN = 5
 export ECO_FINAL_HOLD_MARGIN = 2
 # The control hold pass repairs the output stage's control registers with this hold
 # uncertainty (ps) in place of the clocks' 8 ps, for what the crosstalk check on sign-off's
-# extraction and in shift mode may read below this stage's own reading.
-export ECO_CONTROL_HOLD_UNCERTAINTY = 16
+# extraction and in shift mode may read below this stage's own reading. At 16 ps the skid
+# register took three buffers in series and read -7.0 ps of setup with the crosstalk terms
+# at the top at 1.30 GHz, with at least +14.6 ps of hold with them (run record r35).
+export ECO_CONTROL_HOLD_UNCERTAINTY = 14
+# The output register's data bits, whose port paths from out_ready the control hold pass
+# repairs to ECO_DATA_HOLD_MARGIN (ps) of hold at FF, one buffer for each
+# ECO_DATA_SETUP_FLOOR (ps) of setup at SS that the register keeps. A buffer at a data
+# register's D pin costs about 16 ps at SS, and the net into the pin carries about 22 ps
+# of crosstalk terms whatever drives it. At 16 ps of margin and 25 ps a buffer, the twelve
+# registers so repaired read -7.3 to -1.8 ps of setup with the terms at the top at
+# 1.30 GHz (run record r35).
+export OUTPUT_DATA_CELLS = u_output.out_data*
+export ECO_DATA_HOLD_MARGIN = 10
+export ECO_DATA_SETUP_FLOOR = 45
 # The trim pass takes hold buffers off paths under ECO_TRIM_SETUP of setup at SS where
 # hold at FF keeps ECO_TRIM_HOLD after twice the buffer's delay (ps).
 export ECO_TRIM_SETUP = 30

@@ -7,9 +7,11 @@
 # the repairs before routing left on setup-critical paths and that hold at FF no longer
 # needs (see HOLD BUFFER TRIM), and the setup pass mends what the remaining hold buffers
 # cost. Its resizing took up to 5 ps of hold at FF from the scan hops between the output
-# stage's registers, so a last hold pass at FF follows it, at a margin of its own. The
+# stage's registers, so a last hold pass at FF follows it, at a margin of its own, which
+# leaves the output stage's control registers and out_ready's repeater tree alone. The
 # control pass and the control hold pass, both at FF, then place the output stage's
-# control gates beside their registers and mend those registers' hold (see OUTPUT STAGE
+# control gates beside their registers and mend those registers' hold, and the data
+# registers' hold from out_ready where their setup at SS allows (see OUTPUT STAGE
 # CONTROL).
 set pass $::env(ECO_PASS)
 set fast [expr {$pass in {hold trim final_hold control control_hold}}]
@@ -52,6 +54,15 @@ proc slack_line {when setup hold} {
 }
 
 source $::env(FLOW_SCRIPTS)/markers.tcl
+
+# The control passes after it mend the control registers' hold beside their moved gates.
+# Judged here, the valid register at 0.03 ps drew a hold buffer onto out_ready's input
+# net, 41 ps at SS on every port path, so this pass leaves those registers out.
+if {$pass eq "final_hold"} {
+    foreach pattern $::env(OUTPUT_CONTROL_CELLS) {
+        set_false_path -hold -to [get_pins $pattern/D]
+    }
+}
 
 # VIOLATIONS
 # The round works on the extracted wires. It starts only where a slack falls under its
@@ -190,7 +201,7 @@ proc trim_hold_buffers {listed} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             foreach other [$net getITerms] {
                 if {[$other getInst] ne $inst} {
-                    dict set ::touched [[$other getInst] getName] 1
+                    dict set ::touched [[$other getInst] getName] [[$other getMTerm] getName] 1
                 }
             }
         }
@@ -353,12 +364,13 @@ if {$pass eq "control"} {
             }
         }
     }
-    # The hold buffers that the repairs before put on these branches were sized for the
-    # long wire. They are taken out, and the control hold pass puts back what the
-    # registers need.
+    # The buffers that the repairs before put on these branches, for hold and for setup,
+    # were sized for the long wire. They are taken out, and the control hold pass puts
+    # back what the registers need. A setup buffer left beside the skid register took
+    # 26 ps at SS ahead of the hold buffer that the register then needed.
     set control_buffers {}
     dict for {name entry} $control_moves {
-        if {[string match hold* $name] && [regexp {^BUF} [[[lindex $entry 0] getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[[lindex $entry 0] getMaster] getName]]} {
             lappend control_buffers $name
             dict unset control_moves $name
         }
@@ -367,6 +379,15 @@ if {$pass eq "control"} {
 
 set trunk_nets {}
 set trunk_cells {}
+if {$pass eq "final_hold"} {
+    foreach net [repeater_nets $::env(OUTPUT_INPUTS) {}] {
+        lappend trunk_nets [$net getName]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { lappend trunk_cells [[$term getInst] getName] }
+        }
+    }
+    puts $report [format "%-6s output %d nets of out_ready's repeater tree kept" $pass [llength $trunk_nets]]
+}
 if {$pass eq "control_hold"} {
     set cone [control_cones $::env(OUTPUT_CONTROL_CELLS)]
     foreach pattern $::env(OUTPUT_CONTROL_CELLS) {
@@ -388,8 +409,15 @@ if {$pass eq "control_hold"} {
         set_clock_uncertainty -hold $::env(ECO_CONTROL_HOLD_UNCERTAINTY) [get_pins $pattern/CLK]
     }
     set hold [worst_slack -min]
-    set hold_due [expr {$hold < $hold_margin}]
+    set data_hold $::env(ECO_DATA_HOLD_MARGIN)
+    foreach pattern $::env(OUTPUT_DATA_CELLS) {
+        foreach pin [get_pins $pattern/D] {
+            set data_hold [expr {min($data_hold, [get_property $pin slack_min])}]
+        }
+    }
+    set hold_due [expr {$hold < $hold_margin || $data_hold < $::env(ECO_DATA_HOLD_MARGIN)}]
     puts $report [slack_line control $setup $hold]
+    puts $report [format "%-6s data   worst data register hold %.1f ps against %s ps" $pass $data_hold $::env(ECO_DATA_HOLD_MARGIN)]
 }
 
 # The control registers' hold is mended with the kit's fastest drive-two buffer at their
@@ -409,7 +437,40 @@ proc control_hold_buffers {margin} {
                 insert_buffer -buffer_cell $::control_hold_buffer -load_pins $pin \
                     -buffer_name control_hold$count -net_name control_hold_net$count
                 puts $::report [format "%-6s hold   %s at %.1f ps: %s before it" $::pass [get_full_name $pin] $slack $::control_hold_buffer]
-                dict set ::touched [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+}
+
+# The data registers' port paths from out_ready read up to 14 ps less hold with the
+# crosstalk terms on the flat extraction than this stage reads, where the hand-off
+# constraints take the port's clock from a reference register of their own (run record
+# r34). Each data register under ECO_DATA_HOLD_MARGIN gets the same buffer at its D pin,
+# as long as the setup slack at SS that the setup pass wrote for it keeps
+# ECO_DATA_SETUP_FLOOR per buffer, which covers the buffer's delay at SS.
+proc data_hold_buffers {margin floor} {
+    set setup {}
+    set file [open $::env(RESULTS_DIR)/5_4_eco_output_setup.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] == 2} { dict set setup {*}$line }
+    }
+    close $file
+    set count 0
+    foreach pattern $::env(OUTPUT_DATA_CELLS) {
+        foreach pin [get_pins $pattern/D] {
+            set name [get_full_name $pin]
+            if {![dict exists $setup $name]} { error "no setup slack at SS was written for $name" }
+            for {set step 1} {$step <= 3} {incr step} {
+                set slack [get_property $pin slack_min]
+                if {$slack >= $margin} break
+                if {[dict get $setup $name] < $step * $floor} {
+                    puts $::report [format "%-6s data   %s at %.1f ps: left, %.1f ps of setup at SS" $::pass $name $slack [dict get $setup $name]]
+                    break
+                }
+                incr count
+                insert_buffer -buffer_cell $::control_hold_buffer -load_pins $pin \
+                    -buffer_name data_hold$count -net_name data_hold_net$count
+                puts $::report [format "%-6s data   %s at %.1f ps: %s before it" $::pass $name $slack $::control_hold_buffer]
             }
         }
     }
@@ -449,14 +510,37 @@ if {$pass eq "setup"} {
         $pass [dict size $trunk_weak] [dict size $tree_weak] [dict size $output_weak] $mux_weak]
 }
 
+# A gate that stays on a shared net drives the wire to the gates moved beside the
+# registers. Left at drive two, an AND2 took 81 ps at SS on that wire, so each such
+# gate gets drive four.
+if {$pass eq "control"} {
+    set through [port_cone $::env(OUTPUT_INPUTS)]
+    set upsized {}
+    dict for {name entry} $control_moves {
+        foreach term [[lindex $entry 0] getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            foreach source [[$term getNet] getITerms] {
+                set driver [$source getInst]
+                set driver_name [$driver getName]
+                if {![$source isOutputSignal] || [dict exists $control_moves $driver_name] ||
+                    ![dict exists $through $driver_name] || [dict exists $upsized $driver_name] ||
+                    [$driver isDoNotTouch]} continue
+                if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind drive suffix flavour]} continue
+                if {$drive >= 4 || [[ord::get_db] findMaster ${kind}x4${suffix}_$flavour] eq "NULL"} continue
+                dict set upsized $driver_name 1
+                lappend weak $driver ${kind}x4${suffix}_$flavour
+            }
+        }
+    }
+    puts $report [format "%-6s output %d gates left on the moved gates' wires get drive four: %s" $pass [dict size $upsized] [join [dict keys $upsized]]]
+}
+
 if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dict size $control_moves]} {
     # REPAIR
     # Existing cells are locked, so that legalisation moves only the new and resized ones.
     set kept {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set kept [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        }
+        dict set kept [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     remove_fillers
     set before [llength [$block getInsts]]
@@ -472,13 +556,13 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dic
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
                 foreach other [$net getITerms] {
                     if {[$other getInst] ne $inst} {
-                        dict set ::touched [[$other getInst] getName] 1
+                        dict set ::touched [[$other getInst] getName] [[$other getMTerm] getName] 1
                     }
                 }
             }
             remove_buffers $name
         }
-        puts $report [format "%-6s output %d hold buffers taken off the control branches: %s" $pass [llength $control_buffers] [join $control_buffers]]
+        puts $report [format "%-6s output %d buffers taken off the control branches: %s" $pass [llength $control_buffers] [join $control_buffers]]
     }
     # Loads are moved before their drivers are judged, so the drivers' middles are
     # taken after each move.
@@ -508,6 +592,7 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dic
     }
     if {$hold_due && $pass eq "control_hold"} {
         control_hold_buffers $hold_margin
+        data_hold_buffers $::env(ECO_DATA_HOLD_MARGIN) $::env(ECO_DATA_SETUP_FLOOR)
     } elseif {$hold_due} {
         if {[llength $trunk_nets]} {
             set_dont_touch [get_nets $trunk_nets]
@@ -521,7 +606,8 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dic
     }
     dict for {name place} $kept {
         set inst [$block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $place 0] && ![dict exists $::moved $name]} {
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" &&
+            [[$inst getMaster] getName] eq [lindex $place 0] && ![dict exists $::moved $name]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -534,14 +620,26 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dic
     check_placement -verbose
 
     # REROUTE
-    # Nets with a new, resized or moved cell lose their wires, and the router rebuilds
-    # them from the incremental guides.
+    # Nets with a new, resized or moved cell lose their wires, and so do the nets left on
+    # the pins of a removed buffer's neighbours. The router rebuilds them from the
+    # incremental guides. Every other net keeps its wires: the partitions and the tap
+    # cells are fixed, and counted as changed they had sent every net on a partition pin,
+    # the clock trunk among them, through the router again in each repairing pass.
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $kept $name] || [dict exists $::touched $name] ||
+        if {![dict exists $kept $name] ||
             [dict get $kept $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             dict set changed $name 1
+        }
+    }
+    set stale {}
+    dict for {name pins} $::touched {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach pin [dict keys $pins] {
+            set term [$inst findITerm $pin]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} { dict set stale [[$term getNet] getName] 1 }
         }
     }
     set rerouted 0
@@ -549,12 +647,16 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dic
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
+        set due [dict exists $stale [$net getName]]
         foreach term [$net getITerms] {
-            if {[dict exists $changed [[$term getInst] getName]]} {
-                odb::dbWire_destroy $wire
-                incr rerouted
+            if {$due || [dict exists $changed [[$term getInst] getName]]} {
+                set due 1
                 break
             }
+        }
+        if {$due} {
+            odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
     puts $report [format "%-6s cells  %d new, resized or moved; %d nets rerouted" $pass [dict size $changed] $rerouted]
@@ -573,6 +675,16 @@ if {$setup_due || $hold_due || [llength $weak] || [llength $trim_listed] || [dic
     }
 } else {
     puts $report "$pass  no slack under the margin of [expr {$pass eq "setup" ? $setup_margin : $hold_margin}] ps; unchanged"
+}
+# SETUP OF THE DATA REGISTERS
+if {$pass eq "setup"} {
+    set file [open $::env(RESULTS_DIR)/5_4_eco_output_setup.txt w]
+    foreach pattern $::env(OUTPUT_DATA_CELLS) {
+        foreach pin [get_pins $pattern/D] {
+            puts $file [format "%s %.1f" [get_full_name $pin] [get_property $pin slack_max]]
+        }
+    }
+    close $file
 }
 close $report
 write_db $::env(ECO_RESULT)
