@@ -22,8 +22,10 @@ of release 1.3's review that it closes, and what its own work found. Rows
 the margins fixed at their causes and the smaller findings of release 1.4's
 review. Rows 75 to 86 are release 2.1's speed grade at 1.30 GHz and release
 2.0's review findings, rows 87 to 90 are the four defects at the
-top's reset and clock-domain boundaries that release 2.2 mends, and row 91
-is the crosstalk hold miss of release 2.2's first top layout. The plan
+top's reset and clock-domain boundaries that release 2.2 mends, row 91
+is the crosstalk hold miss of release 2.2's first top layout, and rows 92
+to 94 are the two faults left in those mends and the crosstalk miss of the
+second layout. The plan
 was changed as the table says.
 
 The budget pass found no fault in the partition outline, the partition pin
@@ -1024,6 +1026,58 @@ fail from the plan's numbers.
        repairs.
      - ``checks/crosstalk`` at every level, mode and corner at both grades
      - run record r34
+   * - 92
+     - A fabric reset sampled low from the first or second ``hclk`` edge
+       after the live flag rises at the end of a core reset, with the
+       configuration request toggle at 1. The fabric side, not yet seeing
+       the flag, set the request to 0, a toggle that the live core took with
+       the configuration from before the resets, so ``src_ready`` rose inside
+       the fabric reset and the first frame used that configuration.
+     - high
+     - A fabric reset keeps the request but for a fall to 0 while the
+       fabric side does not see the live flag and the synchronized
+       acknowledge reads 0. A request at 1 meets an acknowledge at 0 there
+       only after a core reset has cleared it, while the core is not live,
+       and the acknowledge follows the fall before the flag is set. The
+       request only falls, so the toggles cannot chase each other while the
+       acknowledge follows, whatever the overlap of the two resets.
+     - bench ``transfer_reset``; planted fault ``config_request_cleared``;
+       sign-off ``crossings``
+     - run record r35
+   * - 93
+     - ``bank_hidden_at_change`` with ``clk`` at 769.2 ps: the snapshot copy
+       can land within one ``hclk`` period of the request edge, and the
+       assertion also asked that the bank be hidden in the cycle before the
+       change, in which ``bank_readable`` was still high.
+     - medium
+     - The assertion asks that the bank be hidden in the ``hclk`` cycle in
+       which it changes and in the next, which is what the crossing needs
+       at any phase and ratio of the clocks. The RTL is unchanged.
+     - bench ``snapshot_phase`` with ``clk`` at 769.2 ps in ``make
+       ci-gates``, and at 841.7 ps in sign-off
+     - run record r35
+   * - 94
+     - Release 2.2's second top layout, crosstalk check: hold with the terms
+       -4.1 ps flat and stitched at FF from ``out_ready`` into
+       ``u_output.out_data[67]``. Each repairing pass of the routed repair
+       took the partitions, whose placement is firm, for changed cells and
+       routed every net on their pins again, the clock trunk among them, so
+       the last passes moved the clock of registers whose hold the passes
+       before had set. The data registers' hold at the port also rests
+       within a few ps on the register that the hand-off constraints take
+       as the clock's mean arrival.
+     - high
+     - The repair routes again only the nets of new, resized or moved cells
+       and the nets left on a removed buffer's neighbours. The last hold
+       pass leaves the control registers to the control passes and keeps
+       ``out_ready``'s repeater tree, where on the new layout it had put a
+       41 ps buffer. The control pass takes every buffer off the control
+       branches and gives the gate left on the moved gates' wire drive
+       four. The control hold pass repairs the control registers with 14 ps
+       of hold uncertainty, and the data registers to 10 ps of hold where
+       their setup at SS keeps 45 ps for each buffer.
+     - ``checks/crosstalk`` at every level, mode and corner at both grades
+     - run record r35
 
 The bench runs are described in *Gouda-RPE verification*, section
 *Runs*, and the root gates are checked by the gate checker of section

@@ -271,6 +271,15 @@ Requests that meet
    * - A fabric reset during a snapshot
      - A snapshot already sent to the live core completes once, with its
        error clear; one not yet sent is dropped.
+   * - A fabric reset across or just after a core reset
+     - If ``hresetn`` is low when the transfer that follows the core reset
+       would start, no transfer is taken during the fabric reset,
+       ``src_ready`` rises within 16 ``hclk`` cycles after ``hresetn``
+       rises, and the first frame uses the reset values. A transfer taken
+       before the fabric reset starts stands, and the first frame uses the
+       programmed registers. This holds for any overlap or spacing of the
+       two resets (*Gouda-RPE specification*, section *Configuration per
+       frame*).
    * - Snapshot registers read while ``STATUS`` bit 1 is 1
      - The value is undefined; it is defined once the bit reads 0.
    * - A counter at 2^32 - 1

@@ -18,31 +18,43 @@ changed. A core reset cleared the snapshot registers while the bus read
 them through an ungated multiplexer (*Gouda-RPE design review*, rows 87
 to 90).
 
+Two faults were left in those mends and are mended too. A fabric reset
+that started in the two ``hclk`` cycles before the fabric side saw the live
+flag rise after a core reset set the configuration request to 0, a toggle
+that the live core took with the configuration from before the resets, so
+``src_ready`` rose inside the fabric reset and the first frame used that
+configuration. A fabric reset now keeps the request but for a fall to 0
+while the fabric side does not see the live flag and the synchronized
+acknowledge reads 0, which happens only while the core is not live and
+follows it. The snapshot bank's assertion failed with ``clk`` at 769.2 ps,
+where the copy can land within one ``hclk`` period of the request, and now
+asks only what the crossing needs (rows 92 and 93).
+
 Each mend acts at its cause wherever it occurs. The bench has a case for
-each defect that fails on release 2.1's RTL, the snapshot registers carry
-two assertions, and five planted faults put the release 2.1 lines back.
-The crossing reasons of the configuration word, the error clear and the
-snapshot registers hold under either reset alone, and the last is judged
-as a qualified crossing. The specification and the interface close ten
-gaps and correct two false statements.
+each fault that fails on the RTL before its mend, the snapshot registers
+carry two assertions, and six planted faults put the old lines back. The
+crossing reasons of the configuration word, the error clear and the
+snapshot registers hold under either reset alone and any overlap of the
+two, and the last is judged as a qualified crossing. The specification and
+the interface close ten gaps, correct two false statements, and describe
+the configuration handshake in a fabric reset.
 
 The partition is release 2.1's, byte for byte. The top is synthesized and
-laid out again from the mended RTL, once for both grades (run records r33
-and r34).
+laid out again from the mended RTL, once for both grades (run record r35).
+The routed repair now routes again only the nets of the cells it changes;
+each of its passes had routed every net on the partitions' pins again, the
+clock trunk among them, which moved the clock of registers whose hold the
+passes before had set (run record r34). Its two last passes place the
+output stage's control gates beside their registers and mend the hold of
+those registers and of the data registers from ``out_ready`` with SLVT
+buffers (rows 91 and 94).
 
 At 1.188 GHz both levels give SIGNOFF PASS with the release bars, and the
 1.30 GHz configurations are SIGNOFF OPEN on the same two rows as release
-2.1's, with the top's setup at +48.6 ps against +44.3 ps. Every own check
-passes at both clocks but the crosstalk check. The top's routed repair
-ends with two passes that place the output stage's control gates beside
-their registers and mend those registers' hold with SLVT buffers, so that
-no gate on ``out_ready``'s way into them drives a long wire; they keep at
-least +9.4 ps of hold with the terms (*Gouda-RPE design review*, row 91).
-The check fails at the flat and stitched levels on the data
-registers' hold from ``out_ready``, -4.1 ps at FF, because the new passes
-routed the partitions' nets and the clock trunk again, as every repairing
-pass of that stage does, and the port delays are now referred to another
-register; at the top the same path keeps +1.5 ps (run record r34).
+2.1's, with the top's setup at +46.6 ps against +44.3 ps. Every own check
+passes at both clocks, the crosstalk check among them: with its terms, the
+top's setup at 1.30 GHz is +2.6 ps and the worst hold +2.3 ps (run record
+r35).
 Release 2.1 stays buildable from commit 3ecb3fb.
 
 Release 2.1

@@ -752,21 +752,19 @@ The worst listed net is the spine trunk ``_09881_`` at both grades, at
 net ``net396`` at 54.1%, 49.1% and 44.4%.
 
 Release 2.2 keeps the partition and lays the top out again from the mended
-RTL, with two last passes of the routed repair that place the output
-stage's control gates beside their registers and mend those registers'
-hold with SLVT buffers (run record r34). Setup with the terms at SS reads
-+79.7 ps at the top and +91.6 ps flat at 841.7 ps, and +4.0 and +14.1 ps
-at 769.2 ps; the partition's figures are release 2.1's. Hold with the
-terms fails at the flat and stitched levels at both grades, from
-``out_ready`` into ``u_output.out_data[67]``: -4.1 ps in shift mode and
--3.0 ps in func mode at FF, -1.5 and -0.1 ps at TT. At the top the same
-path keeps +1.5 ps, and the control registers keep at least +9.4 ps at
-every level. The new passes routed the nets on the partitions' pins
-again, the clock trunk among them, and the port delays are now referred to
-another register at the clock's mean arrival, whose launch reads 9.1 ps
-earlier flat than at the top. The worst listed net is the test net
-``net1275`` in a channel, at 78.8%, 72.5% and 67.2% of the margin at SS, TT
-and FF (29.1%, 26.9% and 24.5% of the supply).
+RTL (run record r35). The routed repair routes again only the nets of the
+cells it changes, and its two last passes place the output stage's control
+gates beside their registers and mend the hold of those registers and of
+the data registers from ``out_ready`` with SLVT buffers. The net into a
+data register's D pin carries about 22 ps of terms at SS whatever drives
+it, so a data register takes such a buffer only with 45 ps of setup to
+spare. Setup with the terms at SS reads +80.3 ps at the top and +88.8 ps
+flat at 841.7 ps, and +2.6 and +14.0 ps at 769.2 ps; the partition's
+figures are release 2.1's. The worst hold with the terms is +2.3 ps (top,
+shift, FF, a scan hop into ``u_output.out_data[1]``) and +4.0 ps flat and
+stitched, at both grades. The worst listed net is the spine trunk
+``_09898_``, at 84.6%, 80.9% and 77.6% of the margin at SS, TT and FF
+(31.2%, 30.0% and 28.3% of the supply).
 
 Spacing of the ruled nets
 -------------------------

@@ -725,3 +725,47 @@ folder under the run's name.
      - 0
      - 16,884
      - 190.51 x 414.72 die
+   * - r35_release_2_2_transfer
+     - 1810de8
+     - rpe_top laid out again from the mended RTL, route stage
+     - flow report on estimated wires
+     - -44.8
+     - -2374.8
+     - -7.2
+     - 3 at global route
+     - 0
+     - 16,946
+     - 190.51 x 414.72 die
+   * - r35_release_2_2_transfer
+     - 1810de8
+     - rpe_top, final stage after the routed repair
+     - flow report on the extracted wires, 769.2 ps
+     - +12.7
+     - 0
+     - +5.6
+     -
+     - 0
+     - 17,219
+     - 190.51 x 414.72 die
+   * - r35_release_2_2_transfer
+     - 44f501f
+     - rpe_part, release 2.1's layout as it stands, both grades
+     - sign-off: SIGNOFF PASS at 841.7 ps with --release, SIGNOFF OPEN at 769.2 ps (power, ir)
+     - +108.2 at 841.7 ps, +79.2 at 769.2 ps
+     - 0
+     - +9.0
+     -
+     - 0
+     - 18,162
+     - 82.08 x 198.72 die
+   * - r35_release_2_2_transfer
+     - 44f501f
+     - rpe_top laid out again from the mended RTL, both grades
+     - sign-off: SIGNOFF PASS at 841.7 ps with --release, SIGNOFF OPEN at 769.2 ps (power, ir, levels); every own check passes, the crosstalk check among them
+     - +119.1 at 841.7 ps, +46.6 at 769.2 ps (+80.3 and +2.6 with the crosstalk terms)
+     - 0
+     - +6.2
+     -
+     - 0
+     - 17,248
+     - 190.51 x 414.72 die
